@@ -1,0 +1,113 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete failing cases through it:
+budgets, limits, error cases, resets and mode changes. Cases R1 to R9 came from the first review
+and S1 to S4 from a second review of the revised plan. Runs named ``+test=...`` are runs of the
+top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - R1
+     - Derotating full-scale samples needs 13 bits: (2047, 2047) at an odd period turns into
+       (2895, 0), and -2048 negated becomes +2048, so four components no longer fit the 48-bit
+       buffer word.
+     - high
+     - The derotator applies a gain of 1/sqrt(2), rounds half up and saturates the one code that
+       remains, so every component fits 12 bits.
+     - Model tests of full-scale derotation. Bench bursts with corner samples at odd and even
+       periods of both modulations.
+   * - R2
+     - An AHB access in the first cycle after a fabric reset is lost, because a reset synchronizer
+       would hold the slave for two more edges while HREADYOUT is high.
+     - high
+     - ``fabric_rst_n`` is released synchronously by the chip's reset controller and resets the
+       slave directly. Its recovery and removal are timed from a 6.75 ns input delay.
+     - ``+test=resets``
+   * - R3
+     - A short burst (for example the 56 beats left after a core reset at beat 100) is estimated
+       from training periods that hold an older burst or unwritten SRAM.
+     - high
+     - Each buffer keeps its burst length. Bursts of fewer than 87 beats are dropped, flagged and
+       counted, and a core reset discards the partial burst.
+     - ``+test=lengths``, ``+test=resets``
+   * - R4
+     - Settings fall out of step when one domain is reset alone, a reset during a transfer can
+       deliver a mix of old and new bits, and a write during traffic can give one burst two sets of
+       settings.
+     - high
+     - Settings are captured on each burst's first beat and follow it. The core reloads after its
+       reset and keeps ``s_axis_tready`` low until loaded, the fabric resends after its reset, and
+       no transfer delivers a mix.
+     - ``+test=resets`` (each reset at every cycle of a transfer). Bench run with a settings write
+       in mid-traffic.
+   * - R5
+     - A noiseless, all-zero or identical-branch burst gives a singular covariance, and the
+       reciprocal square root is undefined.
+     - medium
+     - A fixed noise floor (NOISE_FLOOR) is added to both pivots, and the second pivot is held at 1
+       or more.
+     - Model test of singular covariances. Bench bursts that are noiseless, all zero and identical
+       on both branches.
+   * - R6
+     - The margin stored at step k belongs to symbol k-2. Sent with symbol k it would misplace every
+       reliability by two symbols.
+     - medium
+     - Symbol k takes the margin of step k+2 on the traced path, and the last two symbols get 0.
+     - Model test of the reliability rule, and the bit-exact comparison of every bench run.
+   * - R7
+     - With four lanes, 14 cycles per step would pass a goal of 16 but miss the 12 that the
+       requirements give.
+     - low
+     - The goal is tightened to 14 or 12 if the first synthesis sets 3 or 4 lanes. The LANES
+       register reports the lane count.
+     - ``FIGURE symbol_cycles`` of ``+test=workload``
+   * - R8
+     - The SRAM clock-to-data time was planned at 5.5 ns, but the slow Liberty gives 5.57 ns, and
+       5.85 ns at its largest input slew.
+     - low
+     - The budget is 5.6 ns before the 5% derate, with the read registers beside the pins.
+     - Placed timing of every SRAM read path at the slow corner, recorded in ``runs/``
+   * - R9
+     - The cell limit of 64,000 lets synthesis reach 96,000 cells, three times the 32,000-cell
+       estimate, before the size check fails.
+     - low
+     - Not changed. The limit is a ceiling against a runaway netlist, because synthesis settings
+       alone move the count by half. The size is met by choosing ``LANES`` at the first synthesis
+       to come nearest 32,000 cells.
+     - Record of the first synthesis
+   * - S1
+     - After a core reset early in a burst, the remainder (87 samples or more) would be decoded as a
+       valid burst with the wrong periods.
+     - high
+     - After every core reset the block discards the beats up to and including the next TLAST.
+     - ``+test=resets``
+   * - S2
+     - One dropped burst makes the decoder assign every later burst to the wrong carrier, because
+       packets match carriers only by order.
+     - high
+     - Each decision carries a 5-bit burst number, counted over every burst that ends (decoded or
+       dropped) since the core reset, so a dropped burst leaves a gap. Bursts lost to a core reset
+       show as a restart of the numbering.
+     - ``+test=lengths``
+   * - S3
+     - The estimator latency had no bound, so a paced stream could miss the 24-carrier rate.
+     - medium
+     - The time from a burst's last sample to its trellis start is bounded at 650 cycles with two
+       lanes.
+     - ``+test=paced``
+   * - S4
+     - An asynchronous core reset changed the stream handshakes between clock edges of the running
+       neighbours.
+     - medium
+     - ``core_rst_n`` is synchronized on both edges. The stream port flops are cleared through D
+       first and the rest of the core one cycle later.
+     - ``+test=resets``, and the timing of the reset path

@@ -1,0 +1,178 @@
+=================================
+Silverbell-EQ integration notes
+=================================
+
+Silverbell-EQ is a flat hard block of about 1,820 x 1,400 µm on IHP SG13G2, with its sample stream
+on the west edge, its decisions on the east edge and its configuration, clocks, resets and scan on
+the south edge. It runs on two asynchronous clocks and is powered through TopMetal1 straps that are
+also its supply pins. The outline is fixed at RTL freeze.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Serves
+   * - ``core_clk``
+     - 7.5 ns (133.3 MHz)
+     - 40 ns
+     - Both streams, the datapath and the SRAMs
+   * - ``fabric_clk``
+     - 15 ns (66.7 MHz)
+     - 40 ns
+     - The AHB-Lite slave
+
+The two clocks are asynchronous in func, and the block synchronizes every crossing inside. The top
+level needs no relation between them in func. In shift both are driven by the tester at 25 MHz and
+in phase, because chain 7 runs from the fabric domain into the core domain through a lockup latch.
+
+
+Resets
+======
+
+``core_rst_n`` may be asserted and released at any time. The block synchronizes both of its edges
+into ``core_clk``, so it has no timing relation to the clock at the pin. It must stay low for at
+least 8 ``core_clk`` cycles with ``core_clk`` running.
+
+``fabric_rst_n`` is asserted asynchronously and must be released synchronously to ``fabric_clk``
+by the chip's reset controller, because it resets the AHB-Lite slave directly and the first access
+after it is taken. It must stay low for at least 4 ``fabric_clk`` cycles with ``fabric_clk``
+running.
+
+The two resets need no sequence. Either can be pulsed alone, and the block restores consistent
+settings across the crossing by itself. At power-up, hold both until the clocks run. After a core
+reset the block keeps ``s_axis_tready`` low until it has reloaded its settings, and it discards the
+remainder of any burst that was cut by the reset. The full rules are in *Silverbell-EQ interface*,
+section *Resets*.
+
+
+Port timing
+===========
+
+The budgets are the delays outside the block, counted from the mean clock arrival at the block's
+port registers. The top level must deliver its data within them and balance its clock tree to that
+arrival, which the Liberty models give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 16 16 24
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input delay (min, max)
+     - Output delay (min, max)
+     - Driver and load
+   * - ``s_axis_*``
+     - ``core_clk``
+     - func
+     - 0, 3.0 ns
+     - 0, 3.0 ns
+     - sg13g2_buf_4, 10 fF
+   * - ``m_axis_*``
+     - ``core_clk``
+     - func
+     - 0, 3.75 ns
+     - 0, 3.75 ns
+     - sg13g2_buf_4, 20 fF
+   * - ``ahb_*``
+     - ``fabric_clk``
+     - func
+     - 0, 6.75 ns
+     - 0, 6.75 ns
+     - sg13g2_buf_4, 10 fF
+   * - ``fabric_rst_n``
+     - ``fabric_clk``
+     - func
+     - 0, 6.75 ns
+     -
+     - sg13g2_buf_4, 10 fF
+   * - ``scan_*``
+     - both
+     - shift
+     - 0, 16 ns
+     - 0, 16 ns
+     - sg13g2_buf_4, 10 fF
+   * - Other inputs
+     -
+     -
+     -
+     -
+     - sg13g2_buf_8, 10 fF
+
+The sample stream comes from the adjacent down-converter, hence its short budget. The decisions go
+to the channel decoder across the die and get the longer one. ``scan_mode`` and ``scan_en`` are
+static in func.
+
+
+Physical interface
+==================
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``s_axis_*``
+     - West, centred on the input buffers' channel
+   * - ``m_axis_*``
+     - East, on the channel of the middle survivor SRAM pair
+   * - ``ahb_*``
+     - South, west half
+   * - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``
+     - South, centre
+   * - ``scan_*``
+     - South
+
+A 180 µm square at the north-east corner of the die is kept free for the chip's process monitor
+and thermal sensor. The block has no cell, pin, strap or routing there on Metal1 to TopMetal1.
+
+Signals are routed on Metal2 to Metal5 and nothing of the block is above TopMetal1. The supply pins
+VDD and VSS are the vertical TopMetal1 straps. The top level joins them from its own TopMetal2 grid
+with vias where its straps cross them, and owns TopMetal2 over the whole block, including the kit's
+spacing rule for wide TopMetal2 lines (TM2.bR). The block's static drop, at most 3% of the supply on
+each rail, is measured from its TopMetal1 pins, and the top level's drop to those pins comes on top
+of it.
+
+
+Scan
+====
+
+``scan_mode`` = 1 selects test mode, in which the core reset synchronizer passes ``core_rst_n``
+straight through, so the tester controls the flops' resets. ``scan_en`` = 1 shifts and also opens
+the block's clock gates. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and are
+balanced to within 2%. Chains 0 to 6 hold core-domain flops, and chain 7 starts with the
+fabric-domain flops and ends in the core domain.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from a clean checkout into ``build/handoff/``, and ``make
+signoff`` runs the sign-off on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - Routed layout of the block
+   * - LEF
+     - Abstract with the pins, the TopMetal1 supply straps and the obstructions
+   * - Liberty
+     - Timing models at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C)
+   * - Netlist
+     - Verilog netlist of the routed block
+   * - SPEF
+     - Parasitics extracted from the routed block
+   * - SDC
+     - Constraints of the func and shift modes
+   * - Slice script and check
+     - The bit-slice placement script and the check that no sliced register has moved more than two
+       rows
