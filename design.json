@@ -62,13 +62,25 @@
     "files": [
       "tb/silverbell_eq_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tests/cases"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=lengths",
+      "+test=special",
+      "+test=registers",
+      "+test=settings",
+      "+test=resets",
+      "+test=core_reset_sweep",
+      "+test=fabric_reset_sweep",
+      "+test=paced",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",

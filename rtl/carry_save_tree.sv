@@ -1,0 +1,75 @@
+module carry_save_tree #(
+  parameter int ROWS = 3,
+  parameter int WIDTH = 8
+) (
+  input  logic [WIDTH-1:0] rows [ROWS],
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
+);
+
+  function automatic int rows_after(int level);
+    int count;
+    count = ROWS;
+    for (int step = 0; step < level; step++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int level_count();
+    int count;
+    int level;
+    count = ROWS;
+    level = 0;
+    while (count > 2) begin
+      count = 2 * (count / 3) + count % 3;
+      level++;
+    end
+    return level;
+  endfunction
+
+  localparam int LEVELS = level_count();
+
+  // word-wide 3:2 compressors, carries beyond WIDTH are dropped
+  for (genvar level = 0; level < LEVELS; level++) begin : gen_level
+    localparam int IN_ROWS = rows_after(level);
+    localparam int GROUPS = IN_ROWS / 3;
+    localparam int OUT_ROWS = rows_after(level + 1);
+
+    logic [WIDTH-1:0] in_rows [IN_ROWS];
+    logic [WIDTH-1:0] out_rows [OUT_ROWS];
+
+    if (level == 0) begin : gen_first
+      assign in_rows = rows;
+    end else begin : gen_next
+      assign in_rows = gen_level[level-1].out_rows;
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : gen_group
+      logic [WIDTH-1:0] a;
+      logic [WIDTH-1:0] b;
+      logic [WIDTH-1:0] c;
+      logic [WIDTH-2:0] majority;
+
+      assign a = in_rows[3*group];
+      assign b = in_rows[3*group+1];
+      assign c = in_rows[3*group+2];
+      assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
+      assign out_rows[2*group] = a ^ b ^ c;
+      assign out_rows[2*group+1] = {majority, 1'b0};
+    end
+
+    for (genvar row = 3 * GROUPS; row < IN_ROWS; row++) begin : gen_pass
+      assign out_rows[row-GROUPS] = in_rows[row];
+    end
+  end
+
+  if (LEVELS == 0) begin : gen_short
+    assign sum = rows[0];
+    assign carry = (ROWS > 1) ? rows[ROWS-1] : '0;
+  end else begin : gen_pair
+    assign sum = gen_level[LEVELS-1].out_rows[0];
+    assign carry = gen_level[LEVELS-1].out_rows[1];
+  end
+
+endmodule
