@@ -1,0 +1,50 @@
+source flow/scripts/load.tcl
+read_db $::env(PLACE_INPUT)
+read_constraints $sdc_flow
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# port buffers
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+# buffer_ports leaves out inputs held by case analysis, which switch in shift
+foreach name {scan_en scan_mode} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name ${name}_input_buffer
+}
+
+# repair moves, unbuffers and delays the port nets unless they are held
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set master [[[lindex $loads 0] getInst] getMaster]
+  if {[string match "sg13g2_buf_*" [$master getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# electrical repair
+repair_design -max_utilization $repair_max_utilization
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# timing repair, both corners
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+require_clean_setup $build/reports/3_place_check_setup.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+write_db $build/3_place.odb

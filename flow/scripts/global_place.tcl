@@ -1,0 +1,21 @@
+source flow/scripts/load.tcl
+read_db $build/2_4_pdn.odb
+read_constraints $sdc_flow
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# a first pass without pins, so that the pins can follow their logic inside their regions
+global_placement -skip_io -density $place_density
+source flow/scripts/pins.tcl
+
+global_placement -density $place_density -timing_driven -routability_driven
+
+# legalized here, so that the floorplan check can hold every cell clear of the halos and the keep-out
+detailed_placement
+
+estimate_parasitics -placement
+require_clean_setup $build/reports/3_1_check_setup.rpt
+report_worst_slack -max
+report_tns
+
+write_db $build/3_1_global_place.odb

@@ -1,0 +1,2 @@
+read_db $::env(BUILD)/$::env(STAGE).odb
+save_image -width 1600 $::env(BUILD)/reports/$::env(STAGE).png

@@ -1,0 +1,21 @@
+source flow/scripts/load.tcl
+set mode $::env(MODE)
+set stage $::env(STAGE)
+read_db $build/$stage.odb
+read_constraints [set sdc_$mode]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+set reports $build/reports
+require_clean_setup $reports/${stage}_${mode}_check_setup.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} \
+    -format full_clock_expanded > $reports/${stage}_${mode}_${corner}_setup.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew cap fanout} \
+    -format full_clock_expanded > $reports/${stage}_${mode}_${corner}_hold.rpt
+  report_check_types -scenes $corner -violators -max_slew -max_capacitance -max_fanout \
+    > $reports/${stage}_${mode}_${corner}_electrical.rpt
+  puts "$mode $corner: setup [format %.3f [sta::worst_slack -scene $corner -max]] ns,\
+    hold [format %.3f [sta::worst_slack -scene $corner -min]] ns"
+}

@@ -1,0 +1,71 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# corners
+set cell_libs [dict create \
+  slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  typical $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+# the kit characterises its SRAMs at -55 C for the fast corner, not at -40 C
+set sram_lib_corners [dict create slow slow_1p08V_125C fast fast_1p32V_m55C typical typ_1p20V_25C]
+
+# constraints
+set sdc_func flow/sdc/silverbell_eq_func.sdc
+set sdc_shift flow/sdc/silverbell_eq_shift.sdc
+set sdc_flow $sdc_func
+
+# synthesis
+set abc_delay_ps 7500
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# floorplan
+set site CoreSite
+# the core until RTL freeze, about 1820 x 1400 um, of which the outline keeps only the area
+set core_width 1820
+set core_height 1400
+set core_margin 10.08
+set outline_aspect 1.3
+# the outline is sized from synthesis only when this is set (53 at RTL freeze)
+set target_utilization_pct 53
+# scan, clock tree and repair, added to the synthesized cell area before sizing the core
+set growth_allowance_pct 30
+set keepout_size 180
+set macro_halo 20
+set input_channel 100
+set survivor_channel 80
+set pair_gap 40
+set keepout_gap 20
+
+# pins
+set pin_layer_side Metal3
+set pin_layer_south Metal2
+
+# power grid
+# an estimate of 120 mW at 1.2 V typical draws 100 mA a rail against 36 mV of allowed drop. Metal1 rails between
+# straps 240 um apart then drop about 2 mV, and the pitch is set instead so that three straps of each net cross every SRAM.
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 6.0
+set strap_pitch 240.0
+set strap_offset 60.0
+set sram_stripe_width 2.0
+set sram_stripe_pitch 20.0
+set sram_stripe_offset 6.0
+
+# placement
+set place_density 0.62
+set hold_margin 0.1
+set setup_margin 0.0
+set repair_max_utilization 80
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
