@@ -2,8 +2,41 @@ LANES ?= 2
 THREADS ?= 4
 BUILD ?= build/flow
 DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG := signoff/silverbell_eq.toml
 
 .PHONY: all
 all: place
 
 include flow/flow.mk
+
+# model, generated cases and unit benches
+.PHONY: model-test cases cases-check docs-check unit bench mutants ci
+model-test:
+	cd model && python3 -m pytest -q
+
+cases:
+	python3 tests/gen_cases.py
+
+cases-check:
+	python3 -m pytest -q tests/test_cases_fresh.py
+	python3 model/write_tables.py --check
+
+unit:
+	bash tb/unit/run_config_unit.sh
+	bash tb/unit/run_input_unit.sh
+	bash tb/unit/run_trellis_unit.sh 2 3 4
+
+# sign-off groups that need only the sources
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage -j $(THREADS) --out build/signoff-mutants
+
+# constraints and taps on the placed database, before routing
+.PHONY: early
+early: $(GLOBAL_PLACE)
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACE) --out build/signoff-early
+
+# what CI runs on every landing
+ci: model-test cases-check unit bench mutants flow-ci early

@@ -26,7 +26,11 @@ read_slang --threads $::env(THREADS) --top $top -G LANES=$::env(LANES) {*}$inclu
 hierarchy -check -top $top
 
 # generic synthesis, flat
-synth -top $top -flatten -noabc
+synth -top $top -flatten -noabc -run :fine
+
+# yosys's own carry chains ripple, which costs about 0.4 ns a bit at the slow corner: use prefix adders
+techmap -map +/techmap.v -map +/choices/sklansky.v
+synth -top $top -flatten -noabc -run fine:
 opt_clean -purge
 
 # keep register names for equivalence
@@ -34,10 +38,23 @@ splitnets
 yosys rename -wire t:*DFF*
 opt_clean -purge
 
+# the slow Liberty picks its wire load by design area, so at this size abc would see every net as a
+# long wire and bury the logic in buffers: map against a run-time copy with zero wire load instead
+set mapping_lib $out_dir/[file rootname [file tail [dict get $cell_libs slow]]]_zero_wire_load.lib
+set source [open [dict get $cell_libs slow]]
+set text [read $source]
+close $source
+regsub -all {\n\s*wire_load_selection\s*\([^)]*\)\s*\{[^\}]*\}} $text {} text
+regsub -all {\n\s*default_wire_load_selection\s*:[^;]*;} $text {} text
+regsub {default_wire_load\s*:\s*"[^"]*"\s*;} $text {default_wire_load : "Zero" ;} text
+set copy [open $mapping_lib w]
+puts -nonewline $copy $text
+close $copy
+
 # mapping
 set dont_use_args {}
 foreach cell $dont_use_cells { lappend dont_use_args -dont_use $cell }
-dfflibmap -liberty [dict get $cell_libs slow] {*}$dont_use_args
+dfflibmap -liberty $mapping_lib {*}$dont_use_args
 opt
 
 set constraints [open $out_dir/abc.constr w]
@@ -48,7 +65,7 @@ close $constraints
 # the default abc scripts leave logic too slow for the slow corner, so map to the clock period with area recovery
 set abc_script "+strash;dch;map,{D},-B,0.9;topo;stime,-c;buffer,-c;upsize,-c,{D};dnsize,-c,{D}"
 setundef -zero
-abc -script $abc_script -D $abc_delay_ps -liberty [dict get $cell_libs slow] {*}$dont_use_args -constr $out_dir/abc.constr
+abc -script $abc_script -D $abc_delay_ps -liberty $mapping_lib {*}$dont_use_args -constr $out_dir/abc.constr
 splitnets
 opt_clean -purge
 
