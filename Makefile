@@ -35,8 +35,8 @@ mutants:
 
 # constraints and taps on the placed database, before routing
 .PHONY: early
-early: $(GLOBAL_PLACE)
-	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACE) --out build/signoff-early
+early: $(BUILD)/3_2_scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_scan_stitch.odb --out build/signoff-early
 
 # what CI runs on every landing
 ci: model-test cases-check unit bench mutants flow-ci early

@@ -18,8 +18,8 @@ PLACE := $(BUILD)/3_place.odb
 
 # the slice and scan stages will read the floorplan and hand the grid their own database, and chain
 # stitching will sit between global and detailed placement the same way
-PDN_INPUT ?= $(FLOORPLAN)
-PLACE_INPUT ?= $(GLOBAL_PLACE)
+PDN_INPUT ?= $(BUILD)/2_3_slices.odb
+PLACE_INPUT ?= $(BUILD)/3_2_scan_stitch.odb
 export PDN_INPUT PLACE_INPUT
 
 .PHONY: synth floorplan pdn global-place place flow-ci FORCE
@@ -29,8 +29,11 @@ pdn: $(PDN)
 global-place: $(GLOBAL_PLACE)
 place: $(BUILD)/reports/3_place.done
 	$(OPENROAD_PYTHON) flow/scripts/check_floorplan.py $(PLACE)
-flow-ci: $(GLOBAL_PLACE)
-	$(OPENROAD_PYTHON) flow/scripts/check_floorplan.py $(GLOBAL_PLACE)
+	$(MAKE) --no-print-directory check-slices STAGE=3_place
+	$(MAKE) --no-print-directory check-scan STAGE=3_place
+flow-ci: $(BUILD)/3_2_scan_stitch.odb
+	$(OPENROAD_PYTHON) flow/scripts/check_floorplan.py $(BUILD)/3_2_scan_stitch.odb
+	$(MAKE) --no-print-directory check-scan STAGE=3_2_scan_stitch
 
 # a stage runs again only when the content of its inputs or settings changes, not their dates
 # $(call stamp,NAME,FILES,VALUES)
@@ -73,5 +76,33 @@ $(BUILD)/reports/3_place.done: $(STAMPS)/place_reports.sha
 	$(call run,3_place_image,QT_QPA_PLATFORM=offscreen STAGE=3_place $(OPENROAD) flow/scripts/image.tcl)
 	@grep -hE "^(func|shift) " $(LOGS)/3_place_func.log $(LOGS)/3_place_shift.log
 	@touch $@
+
+SCAN_REPLACE := $(BUILD)/2_2_scan_replace.odb
+SLICES := $(BUILD)/2_3_slices.odb
+SCAN_STITCH := $(BUILD)/3_2_scan_stitch.odb
+
+$(eval $(call stamp,scan_replace,$(FLOORPLAN) $(COMMON) flow/scripts/scan_replace.tcl))
+$(SCAN_REPLACE): $(STAMPS)/scan_replace.sha
+	$(call run,2_2_scan_replace,$(OPENROAD) flow/scripts/scan_replace.tcl)
+
+$(eval $(call stamp,slices,$(SCAN_REPLACE) $(COMMON) flow/slices_settings.tcl flow/scripts/slices.tcl,LANES=$(LANES)))
+$(SLICES): $(STAMPS)/slices.sha
+	$(call run,2_3_slices,$(OPENROAD) flow/scripts/slices.tcl)
+
+$(eval $(call stamp,scan_stitch,$(GLOBAL_PLACE) $(COMMON) flow/scripts/scan_stitch.tcl))
+$(SCAN_STITCH): $(STAMPS)/scan_stitch.sha
+	$(call run,3_2_scan_stitch,$(OPENROAD) flow/scripts/scan_stitch.tcl)
+
+# scan and slice checks on a stage's database, for example make check-scan STAGE=3_place
+STAGE ?= 3_place
+.PHONY: check-scan check-slices scan-shift
+check-scan: $(BUILD)/$(STAGE).odb
+	$(call run,$(STAGE)_check_scan,STAGE=$(STAGE) $(OPENROAD) flow/scripts/check_scan.tcl)
+	@tail -n 2 $(LOGS)/$(STAGE)_check_scan.log
+check-slices: $(BUILD)/$(STAGE).odb
+	$(call run,$(STAGE)_check_slices,STAGE=$(STAGE) $(OPENROAD) flow/scripts/check_slices.tcl)
+	@tail -n 2 $(LOGS)/$(STAGE)_check_slices.log
+scan-shift: $(BUILD)/$(STAGE).odb
+	python3 tests/scan/run_shift.py $(BUILD) $(STAGE)
 
 .DELETE_ON_ERROR:

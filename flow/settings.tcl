@@ -48,6 +48,24 @@ set keepout_gap 20
 set pin_layer_side Metal3
 set pin_layer_south Metal2
 
+# scan
+set scan_chains 8
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_exempt_cells {sg13g2_slgcp_1}
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_output_buffer sg13g2_buf_2
+set scan_balance_pct 2
+set scan_main_clock core_clk
+set scan_lockup_clock fabric_clk
+set scan_no_end_pattern {*sync*first_stage*}
+# cells that may stand in a scan path or a clock path, and whether they invert
+set scan_path_cells {sg13g2_buf_* 0 sg13g2_dlygate* 0 sg13g2_inv_* 1}
+
 # power grid
 # an estimate of 120 mW at 1.2 V typical draws 100 mA a rail against 36 mV of allowed drop. Metal1 rails between
 # straps 240 um apart then drop about 2 mV, and the pitch is set instead so that three straps of each net cross every SRAM.

@@ -1,8 +1,8 @@
 # bit slices
-# Names are registers of the flat netlist, so they follow the name that synthesis kept for each
-# register's output net, which can be a reader's port (the state bank carries lane 0's input names).
-# A name ending in [] takes every bit in index order, * matches any text, %L stands for the lane,
-# and "-from NAME" keeps the bits whose data comes through logic from registers called NAME.
+# names are registers of the flat netlist, which keeps one name for each register's output net, so a
+# register can go by a reader's port (the state bank carries lane 0's input names)
+# a name ending in [] takes every bit in index order, * matches any text, %L stands for the lane,
+# and -from keeps the bits whose data comes through logic from registers of that name
 
 # spacing
 set slice_row_step 2
@@ -12,18 +12,18 @@ set slice_density 0.6
 
 # read registers, bit i under pin A_DOUT[i] of the macro, in the rows nearest its pins
 set slice_read_groups {
-  input_a     u_input_buffer.u_buffer_a.u_macro      u_input_buffer.buffer_a_read_data[]
-  input_b     u_input_buffer.u_buffer_b.u_macro      u_input_buffer.buffer_b_read_data[]
-  point_bank0 u_survivor_store.u_point_bank0.u_macro  u_survivor_store.point_read_bank0[]
-  point_bank1 u_survivor_store.u_point_bank1.u_macro  u_survivor_store.point_read_bank1[]
-  pred_bank0  u_survivor_store.u_pred_bank0.u_macro   u_survivor_store.pred_read_bank0[]
-  pred_bank1  u_survivor_store.u_pred_bank1.u_macro   u_survivor_store.pred_read_bank1[]
+  input_a      u_input_buffer.u_buffer_a.u_macro       u_input_buffer.buffer_a_read_data[]
+  input_b      u_input_buffer.u_buffer_b.u_macro       u_input_buffer.buffer_b_read_data[]
+  point_bank0  u_survivor_store.u_point_bank0.u_macro  u_survivor_store.point_read_bank0[]
+  point_bank1  u_survivor_store.u_point_bank1.u_macro  u_survivor_store.point_read_bank1[]
+  pred_bank0   u_survivor_store.u_pred_bank0.u_macro   u_survivor_store.pred_read_bank0[]
+  pred_bank1   u_survivor_store.u_pred_bank1.u_macro   u_survivor_store.pred_read_bank1[]
   margin_bank0 u_survivor_store.u_margin_bank0.u_macro u_survivor_store.margin_read_bank0[]
   margin_bank1 u_survivor_store.u_margin_bank1.u_macro u_survivor_store.margin_read_bank1[]
 }
 
-# state bank, one column a state with its metric below its history, each state on the side of the
-# lane whose first stage reads it
+# state bank, one column a state with its metric nearest the middle of the band and its history beyond,
+# each state on the side of the lane whose first stage reads it
 set slice_state_bits 18
 set slice_state_metric {
   u_trellis.gen_lane[0].u_lane.reachable_metric[]
@@ -80,12 +80,13 @@ set slice_lane_stages {
   stage5 {
     u_trellis.gen_lane[%L].u_lane.stage5_branch_metric[]
     u_trellis.gen_lane[%L].u_lane.stage5_point[]
+    u_trellis.gen_lane[%L].u_lane.stage5_saturated[]
     u_trellis.gen_lane[%L].u_lane.stage5_metric[]
     u_trellis.gen_lane[%L].u_lane.stage5_history[]
   }
   stage6 {
     {u_trellis.candidate[] -from u_trellis.gen_lane[%L].u_lane.stage5_*}
-    u_trellis.gen_lane[%L].u_lane.point[]
+    u_trellis.gen_lane[%L].lane_point[]
     u_trellis.gen_lane[%L].u_lane.history[]
   }
 }

@@ -4,6 +4,7 @@ read_db $build/$stage.odb
 
 set block [ord::get_db_block]
 set failures {}
+set scan_masters [dict values $scan_twins]
 
 proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
@@ -31,35 +32,53 @@ proc signal_pins {inst direction} {
 }
 
 # port and inversion at the root of a pin's net, back through path cells and clock gates
+set net_sources [dict create]
 proc source_of {iterm} {
+  global net_sources scan_masters
   set net [$iterm getNet]
-  set inversion 0
-  for {set depth 0} {$depth < 100} {incr depth} {
+  set path {}
+  set result ""
+  for {set depth 0} {$depth < 100 && $result eq ""} {incr depth} {
     if {$net eq "NULL"} {
-      return [list "" $inversion]
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return [list [plain_name [lindex [$net getBTerms] 0]] $inversion]
-    }
-    set drivers [lmap candidate [$net getITerms] {
-      if {![$candidate isOutputSignal]} continue
-      set candidate
-    }]
-    if {[llength $drivers] != 1} {
-      return [list "" $inversion]
-    }
-    set driver [[lindex $drivers 0] getInst]
-    set cell_inversion [path_inversion $driver]
-    if {[$driver findITerm CLK] ne "NULL" && [[$driver getMaster] getName] ni [dict values $::scan_twins]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {$cell_inversion ne ""} {
-      set inversion [expr {$inversion ^ $cell_inversion}]
-      set net [[lindex [signal_pins $driver input] 0] getNet]
+      set result [list "" 0]
+    } elseif {[dict exists $net_sources $net]} {
+      set result [dict get $net_sources $net]
+    } elseif {[llength [$net getBTerms]] > 0} {
+      set result [list [plain_name [lindex [$net getBTerms] 0]] 0]
     } else {
-      return [list "[plain_name $driver] ([[$driver getMaster] getName])" $inversion]
+      set drivers [lmap candidate [$net getITerms] {
+        if {![$candidate isOutputSignal]} continue
+        set candidate
+      }]
+      if {[llength $drivers] == 1} {
+        set driver [[lindex $drivers 0] getInst]
+        set cell_inversion [path_inversion $driver]
+      }
+      if {[llength $drivers] != 1} {
+        set result [list "" 0]
+      } elseif {[$driver findITerm CLK] ne "NULL" && [[$driver getMaster] getName] ni $scan_masters} {
+        lappend path [list $net 0]
+        set net [[$driver findITerm CLK] getNet]
+      } elseif {$cell_inversion ne ""} {
+        lappend path [list $net $cell_inversion]
+        set net [[lindex [signal_pins $driver input] 0] getNet]
+      } else {
+        set result [list "[plain_name $driver] ([[$driver getMaster] getName])" 0]
+      }
     }
   }
-  return [list "" $inversion]
+  if {$result eq ""} {
+    set result [list "" 0]
+  }
+
+  # each net on the way gets the root and its own inversion from it
+  lassign $result port inversion
+  foreach step [lreverse $path] {
+    lassign $step net cell_inversion
+    set inversion [expr {$inversion ^ $cell_inversion}]
+    dict set net_sources $net [list $port $inversion]
+  }
+  return [list $port $inversion]
 }
 
 # scan inputs, latch inputs and scan ports that a net reaches through path cells
@@ -86,7 +105,7 @@ proc scan_sinks {net} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       set master [[$inst getMaster] getName]
-      if {$pin eq "SCD" && $master in [dict values $::scan_twins]} {
+      if {$pin eq "SCD" && $master in $::scan_masters} {
         lappend sinks [list flop $inst $inversion]
       } elseif {$pin eq "D" && $master eq $::scan_lockup_cell} {
         lappend sinks [list latch $inst $inversion]
@@ -100,7 +119,6 @@ proc scan_sinks {net} {
 }
 
 # registers
-set scan_masters [dict values $scan_twins]
 set scan_flops [dict create]
 set latches {}
 foreach inst [$block getInsts] {
@@ -152,6 +170,13 @@ foreach latch $latches {
 }
 
 # chains, traced from each scan input
+set scan_inputs [llength [lmap bterm [$block getBTerms] {
+  if {![string match {scan_in*} [plain_name $bterm]]} continue
+  set bterm
+}]]
+if {$scan_inputs != $scan_chains} {
+  lappend failures "$scan_inputs scan inputs, expected $scan_chains chains"
+}
 set lengths {}
 set on_chain [dict create]
 set mixed_chain [expr {$scan_chains - 1}]
@@ -204,7 +229,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     continue
   }
 
-  # domains in order: the mixed chain runs lockup clock, latch, main clock, the others main clock only
+  # the mixed chain runs from the lockup clock's flops through the latch into the main clock's flops
   set pattern [lsort -unique $domains]
   if {$chain == $mixed_chain} {
     set latch_at [lsearch -exact $domains lockup]

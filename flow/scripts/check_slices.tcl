@@ -30,11 +30,11 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   set distance [expr {hypot($x - [$site_x getValue], $y - [$site_y getValue]) / $dbu}]
-  lappend distances [list $distance $group [$inst getName]]
+  lappend distances [list $distance $group [string map {\\ {}} [$inst getName]]]
 }
 set distances [lsort -real -decreasing -index 0 $distances]
 
-set report [open $build/reports/${stage}_slices.txt w]
+set report [open $build/reports/[file tail $stage]_slices.txt w]
 puts $report "distance_um group register"
 foreach entry $distances {
   lassign $entry distance group name

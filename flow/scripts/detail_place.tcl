@@ -37,6 +37,29 @@ estimate_parasitics -placement
 
 # timing repair, both corners
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+
+# setup repair can string dozens of rebuffer cells on one side path and then stop on it:
+# strip every chain of them and repair again by sizing alone
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  set loads [[$output getNet] getITerms]
+  foreach load $loads {
+    if {$load ne $output && [string match rebuffer* [[$load getInst] getName]]} {
+      lappend chained [$inst getName]
+      break
+    }
+  }
+}
+puts "rebuffer chain cells: [llength $chained]"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
 check_placement -verbose

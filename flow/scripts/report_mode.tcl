@@ -19,3 +19,18 @@ foreach corner {slow fast} {
   puts "$mode $corner: setup [format %.3f [sta::worst_slack -scene $corner -max]] ns,\
     hold [format %.3f [sta::worst_slack -scene $corner -min]] ns"
 }
+
+# every SRAM read path at the slow corner, from the macro's clock to its read register
+if {$mode eq "func"} {
+  set sram_outputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sram_outputs {*}[get_pins -quiet [$inst getName]/A_DOUT*]
+    }
+  }
+  report_checks -path_delay max -scenes slow -through $sram_outputs -group_path_count 8 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -fields {slew cap} -format full_clock_expanded \
+    > $reports/${stage}_sram_read_slow.rpt
+  report_checks -path_delay max -scenes slow -through $sram_outputs -group_path_count 200 -format end \
+    > $reports/${stage}_sram_read_slow_end.rpt
+}

@@ -39,7 +39,7 @@ proc clock_of {iterm} {
         lappend inputs $input
       }
     }
-    if {[$driver findITerm CLK] ne "NULL"} {
+    if {[[$driver getMaster] getName] in $::scan_exempt_cells} {
       set net [[$driver findITerm CLK] getNet]
     } elseif {[llength $inputs] == 1} {
       set net [[lindex $inputs 0] getNet]
@@ -239,6 +239,9 @@ dict for {chain order} $chains {
   # the scan output leaves through a buffer beside the last flop, in place of the tie cell
   set output [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      error "scan_out\[$chain\] also feeds [[$iterm getInst] getName]"
+    }
     set tie [$iterm getInst]
     $iterm disconnect
     set connected 0

@@ -17,8 +17,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^(.+)\[([0-9]+)\]\$[^$]*$} $name -> base index]} {
     dict lappend registers $base [list $index $inst]
   } else {
-    regexp {^[^$]+} $name base
-    dict lappend registers $base [list 0 $inst]
+    dict lappend registers [lindex [split $name \$] 0] [list 0 $inst]
   }
 }
 
@@ -259,7 +258,7 @@ set channel_middle [expr {(min([[lindex $input_boxes 0] yMax], [[lindex $input_b
 # state bank
 set bank_columns [dict create]
 set bank_insts {}
-foreach field {metric history} entries [list $slice_state_metric $slice_state_history] {
+foreach entries [list $slice_state_metric $slice_state_history] {
   set order 0
   foreach entry $entries {
     foreach bit [find_bits $entry 0] {

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Shift a pseudo-random stream through every scan chain of a netlist written from a flow database."""
-
 import argparse
 import collections
 import os
@@ -27,7 +25,7 @@ def run(command, log, **options):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="shift a pseudo-random stream through every scan chain")
     parser.add_argument("build", type=pathlib.Path, help="flow build folder")
     parser.add_argument("stage", help="database to read, such as 3_place")
     parser.add_argument("--chains", type=pathlib.Path,
