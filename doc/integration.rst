@@ -153,8 +153,8 @@ fabric-domain flops and ends in the core domain.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``, and ``make
-signoff`` runs the sign-off on the same build.
+The views below are written from the routed database. The flow does not reach routing yet, so none
+of them is built today, and the README lists what is open.
 
 .. list-table::
    :header-rows: 1

@@ -35,7 +35,8 @@ set slice_state_history {
 }
 set slice_lane_first_stage {u_trellis.gen_lane[%L].u_lane.stage0_*}
 
-# lane pipeline, one entry a stage in the order of the data flow
+# lane pipeline, one entry a stage in the order of the data flow; the residuals' overflow flags
+# are left to the placer, since each depends on every bit of its residual
 set slice_lane_stages {
   stage0 {
     u_trellis.gen_lane[%L].u_lane.stage0_metric[]
@@ -44,8 +45,6 @@ set slice_lane_stages {
   stage1 {
     u_trellis.gen_lane[%L].u_lane.stage1_residual_re[]
     u_trellis.gen_lane[%L].u_lane.stage1_residual_im[]
-    u_trellis.gen_lane[%L].u_lane.stage1_overflow_re[]
-    u_trellis.gen_lane[%L].u_lane.stage1_overflow_im[]
     u_trellis.gen_lane[%L].u_lane.stage1_metric[]
     u_trellis.gen_lane[%L].u_lane.stage1_history[]
   }

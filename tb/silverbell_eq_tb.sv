@@ -22,6 +22,7 @@ module silverbell_eq_tb;
   localparam int SINK_READY = 0;
   localparam int SINK_STALLED = 1;
   localparam int SINK_RANDOM = 2;
+  localparam int SINK_HOLD_LAST = 3;
 
   localparam logic [1:0] TRANS_IDLE = 2'd0;
   localparam logic [1:0] TRANS_BUSY = 2'd1;
@@ -278,6 +279,10 @@ module silverbell_eq_tb;
   int expected_decoded = 0;
   int expected_dropped = 0;
   int expected_truncated = 0;
+  longint decoded_cycles [$];
+  longint dropped_cycles [$];
+  longint truncated_cycles [$];
+  longint reset_cycle = 0;
   logic discard_pending = 1'b1;
   logic stream_abort = 1'b0;
 
@@ -319,6 +324,9 @@ module silverbell_eq_tb;
     expected_decoded = 0;
     expected_dropped = 0;
     expected_truncated = 0;
+    decoded_cycles.delete();
+    dropped_cycles.delete();
+    truncated_cycles.delete();
   endfunction
 
   function automatic void core_reset_edge();
@@ -434,12 +442,15 @@ module silverbell_eq_tb;
     bursts_accepted++;
     if (segment_beats < MIN_SAMPLES) begin
       expected_dropped++;
+      dropped_cycles.push_back(core_cycle);
       return;
     end
     if (segment_beats != case_length(segment_case))
       fail($sformatf("bench: %0d beats of case %0d have no expected decisions", segment_beats, segment_case));
-    if (segment_beats > MAX_SAMPLES)
+    if (segment_beats > MAX_SAMPLES) begin
       expected_truncated++;
+      truncated_cycles.push_back(core_cycle);
+    end
     expect_case.push_back(segment_case);
     expect_number.push_back(number);
     expect_mask.push_back(segment_mask);
@@ -447,6 +458,8 @@ module silverbell_eq_tb;
 
   function automatic void stream_sample();
     stream_fire = s_axis_tvalid && s_axis_tready;
+    if (judging && scan_mode && !core_rst_n && (s_axis_tready || m_axis_tvalid))
+      fail("the core reset pin does not act at once with scan_mode high");
     if (judging) begin
       if (core_in_reset() && s_axis_tready)
         fail("s_axis_tready is high while the core is in reset");
@@ -484,6 +497,7 @@ module silverbell_eq_tb;
     case (sink_mode)
       SINK_READY: m_axis_tready = 1'b1;
       SINK_STALLED: m_axis_tready = 1'b0;
+      SINK_HOLD_LAST: m_axis_tready = !m_axis_tlast;
       default: m_axis_tready = random_below(sink_random, 100) < sink_percent;
     endcase
   endfunction
@@ -536,6 +550,7 @@ module silverbell_eq_tb;
     if (m_axis_tlast) begin
       packet_active = 1'b0;
       expected_decoded++;
+      decoded_cycles.push_back(core_cycle);
       done_first_cycle.push_back(packet_first_cycle);
       done_last_cycle.push_back(core_cycle);
     end
@@ -765,6 +780,7 @@ module silverbell_eq_tb;
       @(posedge core_clk);
     #(phase);
     core_rst_n = 1'b1;
+    reset_cycle = core_cycle;
     settings_known();
   endtask
 
@@ -789,6 +805,7 @@ module silverbell_eq_tb;
       fabric_reset_left--;
       if (fabric_reset_left <= 0)
         fabric_rst_n = 1'b1;
+        reset_cycle = core_cycle;
     end
   endfunction
 
@@ -838,6 +855,48 @@ module silverbell_eq_tb;
     ahb_check(ADDRESS_STATUS, 32'h2);
   endtask
 
+  // Counters read in traffic must lie between their values one snapshot delay ago and now, and
+  // never fall. A snapshot that mixed the bits of two counts would leave those bounds.
+  localparam int SNAPSHOT_LAG = 200;
+  logic [15:0] last_read [3] = '{16'd0, 16'd0, 16'd0};
+  longint last_read_reset = -1;
+
+  function automatic int events_until(longint events [$], longint cycle);
+    int count;
+    count = 0;
+    foreach (events[index])
+      if (events[index] <= cycle)
+        count++;
+    return count;
+  endfunction
+
+  task automatic read_counters();
+    logic [31:0] value;
+    longint events [$];
+    int lower;
+    int upper;
+    for (int counter = 0; counter < 3; counter++) begin
+      ahb_read(ADDRESS_DECODED + 8'(4 * counter), value);
+      if (core_cycle - reset_cycle < SNAPSHOT_LAG)
+        continue;
+      if (counter == 0)
+        events = decoded_cycles;
+      else if (counter == 1)
+        events = dropped_cycles;
+      else
+        events = truncated_cycles;
+      lower = events_until(events, core_cycle - SNAPSHOT_LAG);
+      upper = events.size();
+      if (last_read_reset != reset_cycle)
+        last_read[counter] = 16'(lower);
+      if (value > 32'hFFFF || value < lower || value > upper || value[15:0] < last_read[counter])
+        fail($sformatf("counter %h reads %0d in traffic, expected %0d to %0d and at least %0d",
+                       ADDRESS_DECODED + 8'(4 * counter), value, lower, upper, last_read[counter]));
+      last_read[counter] = value[15:0];
+    end
+    last_read_reset = reset_cycle;
+  endtask
+
   task automatic start_up();
     while (!fabric_rst_n)
       core_step();
@@ -872,6 +931,8 @@ module silverbell_eq_tb;
         ahb_write(ADDRESS_CTRL, 32'h1 | 32'(random_below(test_random, 4)) << 4);
       else if (random_below(test_random, 2) == 0)
         ahb_write(ADDRESS_NOISE_FLOOR, random_below(test_random, 2) == 0 ? 32'h10 : 32'hCA);
+      else
+        read_counters();
       fabric_step(5 + random_below(test_random, 40));
     end
   endtask
@@ -946,13 +1007,15 @@ module silverbell_eq_tb;
     send(CASE_LENGTH_86);
     send(CASE_LENGTH_161);
     send(CASE_LENGTH_200, GAP_RANDOM);
-    // enough dropped bursts to wrap the 5-bit burst number
-    for (int index = 0; index < 30; index++)
-      send(index % 3 == 0 ? CASE_LENGTH_86 : CASE_LENGTH_1, GAP_RANDOM);
+    // enough dropped bursts to wrap the 5-bit burst number, with the counters read as they change
+    for (int index = 0; index < 60; index++)
+      send(index % 6 == 0 ? CASE_LENGTH_86 : CASE_LENGTH_1, GAP_RANDOM);
     send(CASE_LENGTH_87);
+    while (!stream_idle())
+      read_counters();
     wait_quiet(40000);
-    if (done_last_cycle.size() != 5 || expected_dropped != 32 || expected_truncated != 2)
-      fail("the length sequence did not give 5 packets, 32 drops and 2 truncations");
+    if (done_last_cycle.size() != 5 || expected_dropped != 62 || expected_truncated != 2)
+      fail("the length sequence did not give 5 packets, 62 drops and 2 truncations");
     check_counters();
   endtask
 
@@ -965,13 +1028,21 @@ module silverbell_eq_tb;
     send(CASE_NOISELESS);
     send(CASE_IDENTICAL);
     send(CASE_ZERO);
+    for (int index = CASE_STRESS_LOUD; index <= CASE_STRESS_CLIPPED; index++)
+      send(index);
     wait_stream_idle();
     write_settings(register_ctrl, 32'h0);
     send(CASE_NOISELESS);
     send(CASE_ZERO);
+    send(CASE_STRESS_QUIET);
+    send(CASE_STRESS_CORRELATED);
+    for (int index = CASE_SATURATED_LOW; index <= CASE_NEAR_LIMIT_HIGH; index++)
+      send(index);
     wait_stream_idle();
     write_settings(register_ctrl, 32'hFF);
     send(CASE_IDENTICAL);
+    send(CASE_STRESS_NOISY);
+    send(CASE_STRESS_CORRELATED);
     wait_quiet(40000);
     check_counters();
   endtask
@@ -1173,6 +1244,7 @@ module silverbell_eq_tb;
   endtask
 
   task automatic test_resets();
+    int stage_delays [8] = '{0, 40, 200, 450, 800, 1300, 1700, 1950};
     start_up();
     send(CASE_LENGTH_1);
 
@@ -1202,13 +1274,36 @@ module silverbell_eq_tb;
         core_step(4);
         stream_abort = 1'b1;
         send(CASE_POOL_5);
-        core_reset_release(4);
+        core_reset_release(8);
       end
       begin
         fabric_step(random_below(test_random, 2));
         first_access_after_fabric_reset(32'h11);
       end
     join
+    check_after_core_reset();
+
+    // core reset at each stage of one burst, from its input to its traceback
+    sink_mode = SINK_READY;
+    foreach (stage_delays[index]) begin
+      send(CASE_POOL_0 + index % 6);
+      wait_stream_idle();
+      core_step(stage_delays[index]);
+      core_reset_pulse(8);
+      send(CASE_LENGTH_1);
+      send(CASE_POOL_1 + index % 5);
+      wait_quiet(30000);
+      if (expected_decoded != 1)
+        fail($sformatf("no decision after a core reset %0d cycles into a burst's processing", stage_delays[index]));
+    end
+
+    // with scan_mode high the reset pin acts at once, without the synchronizer
+    wait_quiet(30000);
+    scan_mode = 1'b1;
+    send(CASE_POOL_2);
+    wait_inside_packet();
+    core_reset_pulse(8);
+    scan_mode = 1'b0;
     check_after_core_reset();
 
     // core reset between bursts, with the stream idle
@@ -1317,6 +1412,7 @@ module silverbell_eq_tb;
     for (int phase = 0; phase < 3; phase++) begin
       set_fabric_period(periods[phase]);
       for (int offset = 0; offset < offsets[phase]; offset++) begin
+        read_counters();
         if (point % 2 == 0) begin
           write_settings(32'h11, 32'h10);
           ahb_write(ADDRESS_CTRL, 32'h21);
@@ -1382,7 +1478,17 @@ module silverbell_eq_tb;
     wait_quiet(30000);
     if (done_last_cycle.size() != 5)
       fail("decisions were lost in the stall");
+    check_counters();
+
+    // a packet held on its last word is counted only once that word is taken
+    sink_mode = SINK_HOLD_LAST;
+    send(CASE_POOL_5);
+    while (!(packet_active && packet_index == packet_length - 1 && m_axis_tvalid))
+      core_step();
+    fabric_step(80);
+    ahb_check(ADDRESS_DECODED, 32'(expected_decoded));
     sink_mode = SINK_READY;
+    wait_quiet();
     check_counters();
   endtask
 

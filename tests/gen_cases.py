@@ -2,6 +2,8 @@
 """Write the top-level testbench's bursts and the model's decisions into tests/cases."""
 
 import argparse
+import cmath
+import math
 import random
 import sys
 from pathlib import Path
@@ -18,6 +20,8 @@ from silverbell_model import (  # noqa: E402
     Settings,
     decode_burst,
     pack_sample,
+    saturate,
+    unpack_sample,
 )
 
 COMMAND = "python3 tests/gen_cases.py"
@@ -117,6 +121,31 @@ def build_cases():
                       tuser_of(7, MOD_16QAM), FLOOR_VARIANTS))
     cases.append(Case("ZERO", [0] * 87, tuser_of(0, MOD_32QAM), FLOOR_VARIANTS))
 
+    # estimator extremes: large and tiny covariances, nearly equal branches, clipped samples
+    stress = (
+        ("STRESS_LOUD", MOD_32QAM, 420, 180, 0.3),
+        ("STRESS_NOISY", MOD_16QAM, 100, 900, 0.3),
+        ("STRESS_QUIET", MOD_16QAM, 6, 0.7, 0.2),
+        ("STRESS_CORRELATED", MOD_32QAM, 120, 40, 0.995),
+        ("STRESS_CLIPPED", MOD_16QAM, 900, 30, 0.3),
+    )
+    for index, (name, modulation, amplitude, noise, correlation) in enumerate(stress):
+        rng = random.Random(700 + index)
+        code = (3 * index + 2) % 8
+        symbols = burst_symbols(rng, MIN_SAMPLES, code, modulation)
+        beats = transmit(symbols, modulation, random_channel(rng), amplitude, noise, correlation, rng)
+        cases.append(Case(name, beats, tuser_of(code, modulation), FLOOR_VARIANTS))
+
+    # whitened taps of branch 1 beyond and just inside both limits of their 14 bits
+    limits = (
+        ("SATURATED_LOW", 1, 1420, 8191, 8192),
+        ("SATURATED_HIGH", -1, 1420, 8191, 8192),
+        ("NEAR_LIMIT_LOW", 1, 1300, 7700, 8150),
+        ("NEAR_LIMIT_HIGH", -1, 1300, 7700, 8150),
+    )
+    for name, sign, amplitude, lowest, highest in limits:
+        cases.append(Case(name, limit_burst(sign, amplitude, lowest, highest), tuser_of(6, MOD_16QAM), FLOOR_VARIANTS))
+
     # 157-sample bursts for the paced stream, which averages 156.25 samples a burst
     for index, modulation in enumerate((MOD_16QAM, MOD_32QAM)):
         beats = noisy_burst(600 + index, 157, 1 + 5 * index, modulation, 170, 30)
@@ -138,6 +167,31 @@ def pool_burst(seed, code, modulation):
             packets.add(tuple(outcome.words))
         if len(packets) == len(VARIANTS):
             return beats
+        seed += 1
+
+
+def limit_burst(sign, amplitude, lowest, highest):
+    """An 87-sample burst whose branch 1 whitened tap 0 has both parts, times -sign, in [lowest, highest].
+
+    Opposite channels on the branches and branch 1 noise four times that of branch 0 leave a
+    second pivot of 1 under a noise floor of 0, so branch 1 taps reach the ends of their range.
+    """
+    seed = 900
+    while True:
+        rng = random.Random(seed)
+        symbols = burst_symbols(rng, MIN_SAMPLES, 6, MOD_16QAM)
+        gain = sign * cmath.exp(1j * math.pi / 4)
+        beats = transmit(symbols, MOD_16QAM, [[gain, 0, 0, 0], [-gain, 0, 0, 0]], amplitude)
+        noisy = []
+        for word in beats:
+            parts = unpack_sample(word)
+            noise = complex(rng.gauss(0, 4), rng.gauss(0, 4))
+            values = (parts[0] + noise.real, parts[1] + noise.imag, parts[2] + 4 * noise.real, parts[3] + 4 * noise.imag)
+            noisy.append(pack_sample([saturate(int(math.floor(value + 0.5)), 12) for value in values]))
+        outcome = decode_burst(noisy, tuser_of(6, MOD_16QAM), Settings(1, 0, 0), 0)
+        g_re, g_im = outcome.params.whitened_taps[1][0]
+        if lowest <= -sign * g_re <= highest and lowest <= -sign * g_im <= highest:
+            return noisy
         seed += 1
 
 

@@ -68,6 +68,7 @@ estimate_parasitics -placement
 require_clean_setup $build/reports/3_place_check_setup.rpt
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 report_design_area
 
 write_db $build/3_place.odb
