@@ -2,7 +2,7 @@ SRAM read paths at the slow corner
 ==================================
 
 Every SRAM output goes straight into its read register, which the slice script puts beside the pin.
-Report ``3_place_sram_read_slow`` of run D (commit cb30ef8, placed, ideal clocks, 5% late derate,
+Report ``3_place_sram_read_slow`` of runs D and E (same figures; placed, ideal clocks, 5% late derate,
 225 ps uncertainty) gives for all 200 reported read paths::
 
     u_input_buffer.u_buffer_a.u_macro/A_CLK -> A_DOUT[11]          5.54 ns

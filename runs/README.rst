@@ -1,0 +1,72 @@
+Runs
+====
+
+One row a run that decided something. Timing is the slow corner (1.08 V, 125 C) in func mode with
+ideal clocks and placement parasitics, hold the worst of slow and fast. No run reached global
+routing, so overflow and DRC counts are not available yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - A
+     - 76c6620
+     - detailed placement, no scan, 1,820 x 1,400 core
+     - -0.80
+     - not recorded
+     - met
+     - not run
+     - not run
+     - 1,651,389 after synthesis (with abc buffers)
+     - placement_adders, synthesis_size
+   * - B
+     - 791ca29
+     - detailed placement, no scan, sized outline
+     - -0.201
+     - not recorded
+     - 0.099
+     - not run
+     - not run
+     - 1,061,479 after synthesis
+     - placement_adders
+   * - C
+     - cb30ef8 scripts
+     - detailed placement, scan and slices
+     - -1.27
+     - not recorded
+     - 0.095
+     - not run
+     - not run
+     - 1,304,605 after placement
+     - placement_scan
+   * - D
+     - cb30ef8
+     - detailed placement, scan and slices
+     - -1.105
+     - not recorded
+     - 0.095
+     - not run
+     - not run
+     - 1,304,365 after placement
+     - placement_scan
+   * - E
+     - 48c4ed0
+     - detailed placement, scan and slices
+     - -0.353
+     - -3.76
+     - 0.096
+     - not run
+     - not run
+     - 1,304,606 after placement
+     - placement_scan, sram_read_paths
+
+Cell areas after placement are the design area less the 700,783 um2 of the eight SRAMs.

@@ -8,7 +8,7 @@ Python reference model in `model/`.
 
 ![Placed block](runs/place.png)
 
-The picture is the placed design of run D below (commit cb30ef8): input buffer pair on the west
+The picture is the placed design of run E (`runs/placement_scan.rst`): input buffer pair on the west
 edge, survivor SRAM column on the east edge under the north-east keep-out, lanes, state bank and
 estimator between them.
 
@@ -19,22 +19,25 @@ whole `signoff` run are open (see "Open" below).
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | -1.105 ns after placement, with scan and slices (5% of the period is -0.375 ns) | run D, cb30ef8 |
-| Hold, slow and fast corners | met | +0.223 ns slow, +0.095 ns fast (func); +0.222 / +0.092 ns (shift) after placement | run D, cb30ef8 |
-| Fabric clock | 15 ns | met after placement (no fabric path in the worst 5) | run D, cb30ef8 |
+| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | -0.353 ns (TNS -3.76 ns) after placement, with scan and slices; within the 5% (-0.375 ns) allowed at this stage | run E |
+| Hold, slow and fast corners | met | +0.224 ns slow, +0.096 ns fast (func); +0.224 / +0.091 ns (shift) after placement | run E |
+| Fabric clock | 15 ns | met after placement (no fabric path among the worst) | run E |
 | Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | `signoff --only design,bench`, e33e02a |
 | Cycles per trellis step, `LANES` = 2 | at most 16 | 16 (`FIGURE symbol_cycles`) | same |
 | Estimator latency | within 650 cycles | 396 cycles (unit bench) | e33e02a |
 | Cells | about 32,000 (estimate) | 82,343 logic cells and 5,247 buffers and ties after synthesis; `LANES` = 2 is the nearest | 791ca29 |
-| Outline 1.3:1 at 53% | fixed at RTL freeze | die 2,270.40 x 1,746.36 um, 52% after placement (not frozen) | run D, cb30ef8 |
-| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes | run D, cb30ef8 |
-| Scan | eight chains, balanced within 2% | 8 chains of 844 to 845 flops (0.12%), chain 7 through a lockup latch | run D, cb30ef8 |
-| Bit slices | no sliced register more than two rows from its site | 2,618 registers, largest distance 0.00 um after detailed placement | run D, cb30ef8 |
+| Outline 1.3:1 at 53% | fixed at RTL freeze | die 2,270.40 x 1,746.36 um, 52% after placement (not frozen) | run E |
+| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes | run E |
+| Scan | eight chains, balanced within 2% | 8 chains of 844 to 845 flops (0.12%), chain 7 through a lockup latch | run E |
+| Bit slices | no sliced register more than two rows from its site | 2,602 registers, largest distance 0.00 um after detailed placement | run E |
+| SRAM read paths, slow corner | 5.6 ns clock to data, read register beside the pins | worst slack +1.40 ns (input buffers), +1.51 ns (survivor banks) | run E, `runs/sram_read_paths.rst` |
 | Bench on RTL | all runs pass | 11 of 11 | e33e02a |
 | Coverage | 90% lines and branches | 99.0% lines, 98.4% branches | `signoff --only mutants,coverage` |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, control 12 of 20 (listed in `signoff/pending`) | same |
 | Static IR drop | 3% per rail | not analysed (no routed database) | |
 | DRC, LVS, antennas, parasitic timing | clean | not run | |
+
+Run E is `make place THREADS=12` on commit 48c4ed0; the figures marked run E come from its reports.
 
 ## Closed and open
 
@@ -45,9 +48,9 @@ chain stitching and detailed placement with repair at both corners, with its flo
 slice checks.
 
 Open:
-- Setup at the slow corner after placement is -1.105 ns, outside the 5% (-0.375 ns) allowed at this
-  stage. The worst paths are the lanes' stage 1 (interference and residual) into sliced registers;
-  `runs/placement_scan.rst` has the analysis.
+- Setup at the slow corner after placement is -0.353 ns with ideal clocks. The worst paths are the
+  lanes' stage 1 (interference and residual) and the step into stage 2; they need RTL work or margin
+  before the clock tree (`runs/placement_scan.rst`).
 - Clock tree, routing, fill, GDS, hand-off views and a whole `signoff` run. RTL freeze is not
   declared and the outline is not frozen.
 - Two of the eight control-logic mutant survivors that the bar allows are not yet answered by tests.
