@@ -31,6 +31,7 @@ place: $(BUILD)/reports/3_place.done
 	$(OPENROAD_PYTHON) flow/scripts/check_floorplan.py $(PLACE)
 	$(MAKE) --no-print-directory check-slices STAGE=3_place
 	$(MAKE) --no-print-directory check-scan STAGE=3_place
+	$(MAKE) --no-print-directory scan-shift STAGE=3_place
 flow-ci: $(BUILD)/3_2_scan_stitch.odb
 	$(OPENROAD_PYTHON) flow/scripts/check_floorplan.py $(BUILD)/3_2_scan_stitch.odb
 	$(MAKE) --no-print-directory check-scan STAGE=3_2_scan_stitch

@@ -1,2 +1,2 @@
 read_db $::env(BUILD)/$::env(STAGE).odb
-save_image -width 1600 $::env(BUILD)/reports/$::env(STAGE).png
+save_image -width 800 $::env(BUILD)/reports/$::env(STAGE).png

@@ -28,7 +28,7 @@ whole `signoff` run are open (see "Open" below).
 | Cells | about 32,000 (estimate) | 82,343 logic cells and 5,247 buffers and ties after synthesis; `LANES` = 2 is the nearest | 791ca29 |
 | Outline 1.3:1 at 53% | fixed at RTL freeze | die 2,270.40 x 1,746.36 um, 52% after placement (not frozen) | run E |
 | Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes | run E |
-| Scan | eight chains, balanced within 2% | 8 chains of 844 to 845 flops (0.12%), chain 7 through a lockup latch | run E |
+| Scan | eight chains, balanced within 2% | 8 chains of 844 to 845 flops (0.12%), chain 7 through a lockup latch; the shift simulation passes every chain on the placed netlist | run E |
 | Bit slices | no sliced register more than two rows from its site | 2,602 registers, largest distance 0.00 um after detailed placement | run E |
 | SRAM read paths, slow corner | 5.6 ns clock to data, read register beside the pins | worst slack +1.40 ns (input buffers), +1.51 ns (survivor banks) | run E, `runs/sram_read_paths.rst` |
 | Bench on RTL | all runs pass | 11 of 11 | e33e02a |
