@@ -37,11 +37,11 @@ Resets
 
 ``core_rst_n`` may be asserted and released at any time. The block synchronizes both of its edges
 into ``core_clk``, so it has no timing relation to the clock at the pin. It must stay low for at
-least 8 ``core_clk`` cycles with ``core_clk`` running.
+least 8 ``core_clk`` cycles and 4 ``fabric_clk`` cycles, with both clocks running.
 
 ``fabric_rst_n`` is asserted asynchronously and must be released synchronously to ``fabric_clk``
 by the chip's reset controller, because it resets the AHB-Lite slave directly and the first access
-after it is taken. It must stay low for at least 4 ``fabric_clk`` cycles with ``fabric_clk``
+after it is taken. It must stay low for at least 4 ``fabric_clk`` cycles and 4 ``core_clk`` cycles, with both clocks
 running.
 
 The two resets need no sequence. Either can be pulsed alone, and the block restores consistent

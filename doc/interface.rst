@@ -352,8 +352,8 @@ every burst whose first beat is accepted after the read uses them.
 Resets
 ======
 
-The minimum assertion of ``core_rst_n`` is 8 ``core_clk`` cycles and that of ``fabric_rst_n`` is 4
-``fabric_clk`` cycles, each with its clock running (*Silverbell-EQ specification*, section *Clocks,
+The minimum assertion of ``core_rst_n`` is 8 ``core_clk`` cycles and 4 ``fabric_clk`` cycles, and
+that of ``fabric_rst_n`` is 4 ``fabric_clk`` cycles and 4 ``core_clk`` cycles, with both clocks running (*Silverbell-EQ specification*, section *Clocks,
 resets and modes*). Either reset can be asserted at any time, alone or with the other.
 
 Core reset
@@ -375,7 +375,8 @@ The core cannot tell the remainder of a burst that was cut by the reset from a w
 after every core reset it discards the beats up to and including the next TLAST. The first beat of
 that burst is accepted under the same rule as any first beat (ENABLE = 1 and buffer A free, which
 it is after a reset). The discarded burst gets no number, no count and no decisions. The next burst
-is decoded normally and has number 0.
+is decoded normally and has number 0. Power-up is a core reset, so the first burst after it is
+discarded too.
 
 Fabric reset
 ------------

@@ -679,7 +679,9 @@ neighbouring blocks expect, and the release of the core's flops is timed as reco
 
 The value in parentheses applies when the pin changes too close to an edge to be sampled by it.
 
-The minimum assertion is 8 ``core_clk`` cycles with the clock running. Every pipeline and handshake
+The minimum assertion is 8 ``core_clk`` cycles and 4 ``fabric_clk`` cycles, with both clocks running,
+because the fabric side of each link must see the core's half go idle before the core leaves reset.
+At the nominal clocks the two figures are the same length. Every pipeline and handshake
 flop in the core is cleared asynchronously by ``reset_n``, and the port flops need one edge with
 ``port_clear`` asserted, so the length only has to cover the synchronizer. An 8-cycle pulse keeps
 the core in reset for at least seven edges, whichever edges sample the pin. Units behind a clock
@@ -695,7 +697,8 @@ chip's reset controller, as AMBA expects. It resets the AHB-Lite slave and the f
 links directly, so an access in the first cycle after the release is taken. Its recovery and
 removal are timed from an input delay of 6.75 ns.
 
-The minimum assertion is 4 ``fabric_clk`` cycles (60 ns) with the clock running. That is eight
+The minimum assertion is 4 ``fabric_clk`` cycles (60 ns) and 4 ``core_clk`` cycles, with both clocks
+running. That is eight
 core cycles, enough for the core side of each link to see the fabric side go idle through its
 synchronizer before the fabric leaves reset. After the release the fabric resends its registers,
 which are back at their reset values.
