@@ -499,20 +499,22 @@ work between lane stages but may not lengthen the loop.
    * - Cycle
      - Stage
    * - 0
-     - Read: select the issued state's metric and last three symbols into the lane input register
+     - Read: select the issued state's metric and last three symbols, and subtract the previous
+       step's minimum
    * - 1
      - Interference of taps 1 to 3 on both branches (tap times an odd integer up to 5, by shift and
-       add)
+       add, from multiples of each tap formed once a burst) and the unsaturated residual
    * - 2
-     - Residual of both branches
+     - Residual saturation, then the matched combine against tap 0 and the residual energy, kept as
+       sum and carry
    * - 3
-     - Matched combine against tap 0 (partial products) and residual energy
+     - Matched combine and residual energy, final sums
    * - 4
-     - Matched combine, final sum
-   * - 5
      - Slice the nearest point of each subset
+   * - 5
+     - Four branch metrics
    * - 6
-     - Four branch metrics, saturated, and the candidate sums
+     - Metric saturation and the candidate sums
    * - 7
      - Add-compare-select into the successor's accumulator
    * - 8
