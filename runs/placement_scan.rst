@@ -50,6 +50,11 @@ placer.
      - -0.353
      - -3.76
      - 0.224 / 0.096
+   * - F
+     - scan_en and scan_mode buffered
+     - -0.342
+     - -3.75
+     - 0.224 / 0.096
 
 Run E (commit 48c4ed0, ``make place THREADS=12``) is within the 5% of the period (-0.375 ns)
 allowed after placement. Its worst paths are still lane stage 1 into the overflow flags (-0.35 ns)
@@ -60,3 +65,11 @@ eight chains hold 844 or 845 flops (0.12% apart) and the floorplan check passes.
 
 Not checked at this stage: propagated clocks, parasitics from routing, and hold on the direct scan
 links in shift mode, which the flow's SDC holds off during repair.
+
+Run E's electrical reports held 6,768 slew misses in both modes, every one on the scan enable: the
+SDC holds ``scan_en`` and ``scan_mode`` constant by case analysis, and repair leaves a constant net
+unbuffered, so one port buffer drove 6,763 SCE pins (108 ns of slew). ``detail_place.tcl`` now lifts
+the case analysis while ``repair_design`` runs. Run F (commit of this record's change,
+``make place THREADS=8``) inserted 1,242 buffers in 31 nets; its electrical reports are empty at
+both corners in both modes, setup at the slow corner is -0.342 ns (TNS -3.75 ns), and the slice,
+scan, floorplan checks and the shift simulation pass.

@@ -29,8 +29,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
-# electrical repair
+# electrical repair; scan_en and scan_mode are constants under the mode's case analysis, and repair
+# leaves a constant net unbuffered, so lift it while the nets are repaired
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -max_utilization $repair_max_utilization
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

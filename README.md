@@ -8,7 +8,7 @@ Python reference model in `model/`.
 
 ![Placed block](runs/place.png)
 
-The picture is the placed design of run E (`runs/placement_scan.rst`): input buffer pair on the west
+The picture is the placed design of run F (`runs/placement_scan.rst`): input buffer pair on the west
 edge, survivor SRAM column on the east edge under the north-east keep-out, lanes, state bank and
 estimator between them.
 
@@ -19,7 +19,7 @@ whole `signoff` run are open (see "Open" below).
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | -0.353 ns (TNS -3.76 ns) after placement, with scan and slices; within the 5% (-0.375 ns) allowed at this stage | run E |
+| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | -0.342 ns (TNS -3.75 ns) after placement, with scan and slices; within the 5% (-0.375 ns) allowed at this stage | run F |
 | Hold, slow and fast corners | met | +0.224 ns slow, +0.096 ns fast (func); +0.224 / +0.091 ns (shift) after placement | run E |
 | Fabric clock | 15 ns | met after placement (no fabric path among the worst) | run E |
 | Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | `signoff --only design,bench`, e33e02a |
@@ -37,7 +37,9 @@ whole `signoff` run are open (see "Open" below).
 | Static IR drop | 3% per rail | not analysed (no routed database) | |
 | DRC, LVS, antennas, parasitic timing | clean | not run | |
 
-Run E is `make place THREADS=12` on commit 48c4ed0; the figures marked run E come from its reports.
+Run E is `make place THREADS=12` on commit 48c4ed0. Run F is `make place THREADS=8` on the commit that
+buffers the scan enable (see `git log flow/scripts/detail_place.tcl`); it changed setup to -0.342 ns and
+cleared every slew, capacitance and fanout miss, and left the other run E figures unchanged.
 
 ## Closed and open
 
@@ -48,7 +50,7 @@ chain stitching and detailed placement with repair at both corners, with its flo
 slice checks.
 
 Open:
-- Setup at the slow corner after placement is -0.353 ns with ideal clocks. The worst paths are the
+- Setup at the slow corner after placement is -0.342 ns with ideal clocks. The worst paths are the
   lanes' stage 1 (interference and residual) and the step into stage 2; they need RTL work or margin
   before the clock tree (`runs/placement_scan.rst`).
 - Clock tree, routing, fill, GDS, hand-off views and a whole `signoff` run. RTL freeze is not
