@@ -70,6 +70,6 @@ routing, so overflow and DRC counts are not available yet.
      - placement_scan, sram_read_paths
 
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
-design area of 2,014,378 um2 (1,313,595 um2 of cells); ``runs/placement_scan.rst`` gives its commit.
+design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).
 
 Cell areas after placement are the design area less the 700,783 um2 of the eight SRAMs.

@@ -69,7 +69,7 @@ links in shift mode, which the flow's SDC holds off during repair.
 Run E's electrical reports held 6,768 slew misses in both modes, every one on the scan enable: the
 SDC holds ``scan_en`` and ``scan_mode`` constant by case analysis, and repair leaves a constant net
 unbuffered, so one port buffer drove 6,763 SCE pins (108 ns of slew). ``detail_place.tcl`` now lifts
-the case analysis while ``repair_design`` runs. Run F (commit of this record's change,
+the case analysis while ``repair_design`` runs. Run F (commit 53b380e,
 ``make place THREADS=8``) inserted 1,242 buffers in 31 nets; its electrical reports are empty at
 both corners in both modes, setup at the slow corner is -0.342 ns (TNS -3.75 ns), and the slice,
 scan, floorplan checks and the shift simulation pass.

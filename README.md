@@ -37,8 +37,7 @@ whole `signoff` run are open (see "Open" below).
 | Static IR drop | 3% per rail | not analysed (no routed database) | |
 | DRC, LVS, antennas, parasitic timing | clean | not run | |
 
-Run E is `make place THREADS=12` on commit 48c4ed0. Run F is `make place THREADS=8` on the commit that
-buffers the scan enable (see `git log flow/scripts/detail_place.tcl`); it changed setup to -0.342 ns and
+Run E is `make place THREADS=12` on commit 48c4ed0. Run F is `make place THREADS=8` on commit 53b380e; it changed setup to -0.342 ns and
 cleared every slew, capacitance and fanout miss, and left the other run E figures unchanged.
 
 ## Closed and open
