@@ -360,8 +360,8 @@ Core reset
 ----------
 
 ``core_rst_n`` passes a two-flop synchronizer, so the core sees it a few cycles late. By the fourth
-``core_clk`` edge after the pin falls, ``s_axis_tready`` and ``m_axis_tvalid`` are low and the rest
-of the core is in reset. Beats accepted before that belong to a burst that is lost anyway. The
+``core_clk`` edge after the pin falls, ``s_axis_tready`` and ``m_axis_tvalid`` are low, ``m_axis_tlast``
+and ``m_axis_tdata`` are 0, and the rest of the core is in reset. Beats accepted before that belong to a burst that is lost anyway. The
 reset discards every burst in the core: the one arriving, those stored or estimated, the one in the
 trellis and the one in the traceback. A packet in progress ends with ``m_axis_tvalid`` falling and
 no TLAST word. The counters and the burst numbering restart at 0.

@@ -182,6 +182,10 @@ module silverbell_eq_tb;
 
   // failure
   longint core_cycle = 0;
+  longint fabric_cycle = 0;
+
+  // fabric cycle of the latest counter event or reset release
+  longint count_changed = 0;
 
   logic failed = 1'b0;
 
@@ -218,6 +222,7 @@ module silverbell_eq_tb;
         #(fabric_period * 0.13 + 0.37 * real'(seed % 7));
         forever begin
           fabric_clk = 1'b1;
+          fabric_cycle++;
           #(fabric_drive);
           fabric_reset_drive();
           bus_drive();
@@ -443,6 +448,7 @@ module silverbell_eq_tb;
     if (segment_beats < MIN_SAMPLES) begin
       expected_dropped++;
       dropped_cycles.push_back(core_cycle);
+      count_changed = fabric_cycle;
       return;
     end
     if (segment_beats != case_length(segment_case))
@@ -450,6 +456,7 @@ module silverbell_eq_tb;
     if (segment_beats > MAX_SAMPLES) begin
       expected_truncated++;
       truncated_cycles.push_back(core_cycle);
+      count_changed = fabric_cycle;
     end
     expect_case.push_back(segment_case);
     expect_number.push_back(number);
@@ -551,6 +558,7 @@ module silverbell_eq_tb;
       packet_active = 1'b0;
       expected_decoded++;
       decoded_cycles.push_back(core_cycle);
+      count_changed = fabric_cycle;
       done_first_cycle.push_back(packet_first_cycle);
       done_last_cycle.push_back(core_cycle);
     end
@@ -719,11 +727,19 @@ module silverbell_eq_tb;
     end
   endfunction
 
+  // a write that changes a settings bit is followed at once by a read of STATUS, which must show it pending
   task automatic ahb_write(input logic [7:0] address, input logic [31:0] data);
+    logic changes;
+    changes = address == ADDRESS_CTRL && (data & 32'h31) != register_ctrl
+              || address == ADDRESS_NOISE_FLOOR && (data & 32'hFF) != register_floor;
     note_register_write(address, data);
     bus_add(1'b1, TRANS_NONSEQ, 1'b1, address, 3'd2, data);
+    if (changes)
+      bus_add(1'b1, TRANS_NONSEQ, 1'b0, ADDRESS_STATUS);
     bus_run();
     bus_expect(0, 1'b0);
+    if (changes)
+      bus_expect(1, 1'b0, 32'h1, 32'h1);
   endtask
 
   task automatic ahb_read(input logic [7:0] address, output logic [31:0] data);
@@ -781,6 +797,7 @@ module silverbell_eq_tb;
     #(phase);
     core_rst_n = 1'b1;
     reset_cycle = core_cycle;
+    count_changed = fabric_cycle;
     settings_known();
   endtask
 
@@ -803,9 +820,11 @@ module silverbell_eq_tb;
       settings_may_change();
     end else if (!fabric_rst_n) begin
       fabric_reset_left--;
-      if (fabric_reset_left <= 0)
+      if (fabric_reset_left <= 0) begin
         fabric_rst_n = 1'b1;
         reset_cycle = core_cycle;
+        count_changed = fabric_cycle;
+      end
     end
   endfunction
 
@@ -847,8 +866,11 @@ module silverbell_eq_tb;
     end
   endtask
 
+  // the first read starts 32 fabric cycles after the latest change, when the counters must be final
   task automatic check_counters();
-    fabric_step(60);
+    fabric_step();
+    while (fabric_cycle < count_changed + 32)
+      fabric_step();
     ahb_check(ADDRESS_DECODED, 32'(expected_decoded % 65536));
     ahb_check(ADDRESS_DROPPED, 32'(expected_dropped % 65536));
     ahb_check(ADDRESS_TRUNCATED, 32'(expected_truncated % 65536));
