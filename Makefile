@@ -10,7 +10,7 @@ all: place
 include flow/flow.mk
 
 # model, generated cases and unit benches
-.PHONY: model-test cases cases-check docs-check unit bench mutants ci
+.PHONY: model-test cases cases-check docs-check unit bench mutants xcheck ci
 model-test:
 	cd model && python3 -m pytest -q
 
@@ -26,6 +26,10 @@ unit:
 	bash tb/unit/run_input_unit.sh
 	bash tb/unit/run_trellis_unit.sh 2 3 4
 
+# four-state simulation: no control output unknown after both resets
+xcheck:
+	python3 tests/xcheck/run_xcheck.py
+
 # sign-off groups that need only the sources
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
@@ -39,4 +43,20 @@ early: $(BUILD)/3_2_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_scan_stitch.odb --out build/signoff-early
 
 # what CI runs on every landing
-ci: model-test cases-check unit bench mutants flow-ci early
+ci: model-test cases-check unit xcheck bench mutants flow-ci early
+
+# the routed layout and GDS, the project's own checks on them, then the whole sign-off run
+.PHONY: signoff clock-report
+clock-report: $(ROUTE)
+	$(call run,5_route_clocks_slow,STAGE=5_route CORNER=slow $(OPENROAD) flow/scripts/report_clocks.tcl)
+	$(call run,5_route_clocks_fast,STAGE=5_route CORNER=fast $(OPENROAD) flow/scripts/report_clocks.tcl)
+	@cat $(BUILD)/reports/5_route_clocks_slow.rpt $(BUILD)/reports/5_route_clocks_fast.rpt
+
+signoff: $(GDS)
+	$(OPENROAD_PYTHON) flow/scripts/check_floorplan.py $(FINAL)
+	$(MAKE) --no-print-directory check-slices STAGE=5_route
+	$(MAKE) --no-print-directory check-scan STAGE=5_route
+	$(MAKE) --no-print-directory scan-shift STAGE=5_route
+	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory xcheck
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -762,6 +762,41 @@ Each gate is a ``clock_gate`` wrapper around sg13g2_slgcp_1 with its test enable
 pulse, because the unit has to see the edge that loads the start. The SRAMs and their read
 registers stay on the ungated clock.
 
+Clock trees
+-----------
+
+Both trees start at their pins in the centre of the south edge. ``core_clk`` drives 6,671 registers,
+the eight SRAM clock pins and the three clock gates, and ``fabric_clk`` drives 89 registers and the
+lockup latch. The kit's Liberty limits every cell to a fanout of 8, clock buffers too, so the trees
+are built as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Choice
+   * - Root buffer
+     - sg13g2_buf_16 at the pin
+   * - Tree buffers
+     - sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16, each driving at most 8 loads
+   * - Leaf clusters
+     - At most 8 registers within 60 µm
+   * - SRAM clock pins
+     - Clustered as macro sinks (at most 8 within 300 µm), balanced against the registers
+   * - Gated branches
+     - A tree of their own below each gate, with the ungated sinks delayed by buffers to meet them
+   * - Buffer spacing
+     - 100 µm along long branches
+   * - Layers
+     - Metal4 and Metal5, which have a quarter of the lower layers' resistance
+
+The SRAMs take their clock from the same tree as their read and write registers, so the address
+and data set-up at the macro and the read path into the read registers see the same skew as any
+register pair. The stream port registers sit on the ungated tree. The port budgets of the
+constraints count from the mean clock arrival at the registers, so the constraints are read again
+once the tree is built, before timing repair. The clock slew at every tree pin is held to 150 ps at
+the typical corner.
+
 
 Floorplan
 =========
@@ -805,8 +840,9 @@ Every SRAM has all its signal pins on one long edge, so bank 0 in R0 above bank 
 pin rows on the shared channel. Macros are placed on the 0.005 µm manufacturing grid with a halo of
 at least 20 µm and channels of at least 80 µm between facing pins. The column then needs at least
 6 x 118.78 + 3 x 80 + 2 x 40 = 1,033 µm of height (two halos between neighbouring pairs), against
-about 1,220 µm below the keep-out. Signals cross an SRAM only on Metal5, because the macros block
-Metal1 to Metal4, so the channels are the column's only vertical routes.
+about 1,220 µm below the keep-out. The macros block Metal1 to Metal4, so signals cross an SRAM
+horizontally on Metal5 and vertically on TopMetal1, between the supply straps. The survivor banks'
+shared address and control nets run between the channels that way.
 
 The keep-out is a 180 µm square at the north-east corner of the die, reserved for the chip's process
 monitor and thermal sensor. It is a placement blockage and a routing obstruction on Metal1 to

@@ -107,3 +107,55 @@ scan-shift: $(BUILD)/$(STAGE).odb
 	python3 tests/scan/run_shift.py $(BUILD) $(STAGE)
 
 .DELETE_ON_ERROR:
+
+# clock tree and routing
+CLOCK_COMMON := $(COMMON) flow/clock_settings.tcl flow/scripts/repair.tcl
+ROUTE_COMMON := $(CLOCK_COMMON) flow/route_settings.tcl
+CTS := $(BUILD)/4_cts.odb
+.PHONY: cts
+cts: $(CTS)
+
+$(eval $(call stamp,cts,$(PLACE) $(CLOCK_COMMON) flow/scripts/cts.tcl))
+$(CTS): $(STAMPS)/cts.sha
+	$(call run,4_cts,$(OPENROAD) flow/scripts/cts.tcl)
+	@grep -E "^worst slack|^tns|^Design area" $(LOGS)/4_cts.log
+
+GLOBAL_ROUTE := $(BUILD)/5_1_global_route.odb
+ROUTE := $(BUILD)/5_route.odb
+FINAL := $(BUILD)/final/silverbell_eq.odb
+GDS := $(BUILD)/final/silverbell_eq.gds
+.PHONY: global-route route final gds
+global-route: $(GLOBAL_ROUTE)
+route: $(ROUTE)
+final: $(FINAL)
+gds: $(GDS)
+
+$(eval $(call stamp,global_route,$(CTS) $(ROUTE_COMMON) flow/scripts/global_route.tcl))
+$(GLOBAL_ROUTE): $(STAMPS)/global_route.sha
+	$(call run,5_1_global_route,$(OPENROAD) flow/scripts/global_route.tcl)
+	@grep -E "^worst slack|^tns|^Design area" $(LOGS)/5_1_global_route.log
+
+$(eval $(call stamp,route,$(GLOBAL_ROUTE) $(ROUTE_COMMON) flow/scripts/detail_route.tcl))
+$(ROUTE): $(STAMPS)/route.sha
+	$(call run,5_2_route,$(OPENROAD) flow/scripts/detail_route.tcl)
+	@grep -E "^antenna round|Total number of violations" $(LOGS)/5_2_route.log | tail -4
+
+$(eval $(call stamp,final,$(ROUTE) $(ROUTE_COMMON) flow/scripts/finish.tcl))
+$(FINAL): $(STAMPS)/final.sha
+	$(call run,6_final,$(OPENROAD) flow/scripts/finish.tcl)
+
+# the layout is streamed with the kit's cell and SRAM layouts; the technology file's LEF paths count
+# from the DEF's folder, so a run-time copy of it is made there
+SRAM_NAMES := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+$(GDS): $(FINAL)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(BUILD)/final/klayout.lyt --reference-dir $(BUILD)/final --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+	$(call run,6_gds,klayout -zz -rd design_name=silverbell_eq -rd in_def=$(BUILD)/final/silverbell_eq.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/final/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py)
+	@grep -iE "error|warn" $(LOGS)/6_gds.log | head -5 || true

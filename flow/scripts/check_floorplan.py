@@ -1,3 +1,4 @@
+import itertools
 import os
 import re
 import sys
@@ -10,9 +11,11 @@ KEEPOUT_UM = 180.0
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 FORBIDDEN_LAYERS = ["TopVia2", "TopMetal2"]
 SIGNAL_LAYERS = ("Metal2", "Metal5")
+ROUTE_TOP_LAYER = "TopMetal1"
 HALO_UM = 20.0
 CHANNEL_UM = 80.0
 UTILIZATION_PCT = 53
+UTILIZATION_TOLERANCE_PCT = 2.0
 GRID_UM = 0.005
 INPUT_MASTER = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 SURVIVOR_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -99,6 +102,14 @@ def wire_boxes(wire):
                 yield {box.getTechLayer().getName()}, box
 
 
+def guide_boxes(net):
+    for guide in net.getGuides():
+        layers = {guide.getLayer().getName()}
+        if guide.getViaLayer() is not None:
+            layers.add(guide.getViaLayer().getName())
+        yield layers, guide.getBox()
+
+
 def read_settings(path):
     settings = {}
     with open(path) as handle:
@@ -145,6 +156,15 @@ def main():
     print(f"note  utilization {utilization:.1f}% (cells {cell_area / dbu**2:.0f} um2,"
           f" macros {macro_area / dbu**2:.0f} um2, core {core_area / dbu**2:.0f} um2)")
 
+    # routed databases get the outline's utilization and their routing checked too
+    wired = sum(1 for net in block.getNets() if net.getWire() is not None)
+    guided = sum(1 for net in block.getNets() if net.getGuides())
+    routed = wired > 0 or guided > 0
+    if routed:
+        print(f"note  routed: {wired} nets with wires, {guided} with guides")
+        check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+              f"utilization {utilization:.1f}% within {UTILIZATION_TOLERANCE_PCT} points of {UTILIZATION_PCT}%")
+
     # keep-out
     keepout = (die.xMax() - KEEPOUT_UM * dbu, die.yMax() - KEEPOUT_UM * dbu, die.xMax(), die.yMax())
     inside_core = (max(keepout[0], core.xMin()), max(keepout[1], core.yMin()),
@@ -169,7 +189,11 @@ def main():
     check(not pins, f"no pin in the keep-out{listed(pins)}")
     shapes = []
     forbidden = []
+    tech = database.getTech()
+    top_signal_level = tech.findLayer(ROUTE_TOP_LAYER).getRoutingLevel()
+    too_high = []
     for net in block.getNets():
+        signal = net.getSigType() not in ("POWER", "GROUND")
         for swire in net.getSWires():
             for box in swire.getWires():
                 layers = box_layers(box)
@@ -177,14 +201,22 @@ def main():
                     shapes.append(f"{net.getName()} {sorted(layers)}")
                 if layers & set(FORBIDDEN_LAYERS):
                     forbidden.append(f"{net.getName()} {sorted(layers)}")
+        # the wire iterator hands back one shape object for every segment, so each is judged as it comes
         wire = net.getWire()
-        if wire is not None:
-            for layers, box in wire_boxes(wire):
-                if overlaps(box, *keepout):
-                    shapes.append(f"{net.getName()} {sorted(layers)}")
-                if layers & set(FORBIDDEN_LAYERS):
-                    forbidden.append(f"{net.getName()} {sorted(layers)}")
-    check(not shapes, f"no strap or wire in the keep-out{listed(shapes)}")
+        routing = wire_boxes(wire) if wire is not None else iter(())
+        if routed:
+            routing = itertools.chain(routing, guide_boxes(net))
+        for layers, box in routing:
+            if overlaps(box, *keepout):
+                shapes.append(f"{net.getName()} {sorted(layers)}")
+            if layers & set(FORBIDDEN_LAYERS):
+                forbidden.append(f"{net.getName()} {sorted(layers)}")
+            if signal and any(tech.findLayer(layer).getRoutingLevel() > top_signal_level for layer in layers):
+                too_high.append(f"{net.getName()} {sorted(layers)}")
+    check(not shapes, f"no strap, wire or guide in the keep-out{listed(shapes)}" if routed
+          else f"no strap or wire in the keep-out{listed(shapes)}")
+    if routed:
+        check(not too_high, f"no signal routing above {ROUTE_TOP_LAYER}{listed(too_high)}")
 
     # nothing on TopMetal2
     for bterm in block.getBTerms():
@@ -195,6 +227,14 @@ def main():
     for obstruction in block.getObstructions():
         if obstruction.getBBox().getTechLayer().getName() in FORBIDDEN_LAYERS:
             forbidden.append("obstruction")
+    if routed:
+        # pins and obstructions of every placed master
+        for master in {inst.getMaster().getName(): inst.getMaster() for inst in block.getInsts()}.values():
+            boxes = [box for mterm in master.getMTerms() for mpin in mterm.getMPins() for box in mpin.getGeometry()]
+            boxes.extend(master.getObstructions())
+            if any(box.getTechLayer() is not None and box.getTechLayer().getName() in FORBIDDEN_LAYERS
+                   for box in boxes):
+                forbidden.append(f"master {master.getName()}")
     check(not forbidden, f"no shape on TopMetal2{listed(forbidden)}")
 
     # macros: legal, on the grid, and clear of cells by the halo

@@ -1,0 +1,14 @@
+# global route
+# the SRAMs block Metal1 to Metal4 and Metal5 runs across them, so nets between the survivor channels
+# cross the column vertically on TopMetal1, between the supply straps
+set route_top_layer TopMetal1
+# crowding Metal2 slows detailed routing most, so the router keeps most of its tracks free
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 20
+
+# detailed route and finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration 64
+set antenna_rounds 3

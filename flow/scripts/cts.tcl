@@ -1,0 +1,47 @@
+source flow/scripts/load.tcl
+source flow/scripts/repair.tcl
+source flow/clock_settings.tcl
+read_db $build/3_place.odb
+read_constraints $sdc_flow
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
+set_wire_rc -clock -layers [list $clock_min_layer $clock_max_layer]
+estimate_parasitics -placement
+
+# tree
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_cluster_size -macro_clustering_max_diameter $cts_macro_diameter \
+  -distance_between_buffers $cts_buffer_distance
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# the port budgets count from the tree's mean arrival, so the constraints are read again over it
+set ::clock_tree_built 1
+read_constraints $sdc_flow
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# repair, both corners
+repair_design -max_utilization $repair_max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
+strip_rebuffer_chains
+repair_hold_with_scan
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+require_clean_setup $build/reports/4_cts_check_setup.rpt
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $build/4_cts.odb

@@ -1,0 +1,43 @@
+source flow/scripts/load.tcl
+source flow/clock_settings.tcl
+source flow/route_settings.tcl
+read_db $build/5_1_global_route.odb
+set ::clock_tree_built 1
+read_constraints $sdc_flow
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layers [list $clock_min_layer $clock_max_layer]
+set_routing_layers -signal $min_routing_layer-$route_top_layer -clock $clock_min_layer-$clock_max_layer
+
+# the router starts only from a global route with no overflow
+# (the router writes no report when there is none, so one older than the tree is stale)
+set congestion $build/reports/5_1_congestion.rpt
+if {[file exists $congestion] && [file mtime $congestion] >= [file mtime $build/4_cts.odb]
+    && [file size $congestion] > 0} {
+  error "global route left overflow, see $congestion"
+}
+
+# fill cells go in before routing, where they stay clean
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+write_db $build/5_2_route_first.odb
+
+# each antenna repair reroutes the nets it touched
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  check_antennas -report_file $build/reports/5_2_antenna_$round.rpt
+  set violations [ant::antenna_violation_count]
+  puts "antenna round $round: $violations nets"
+  if {$violations == 0} {
+    break
+  }
+  remove_fillers
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+
+write_db $build/5_route.odb

@@ -1,0 +1,40 @@
+source flow/scripts/load.tcl
+source flow/scripts/repair.tcl
+source flow/clock_settings.tcl
+source flow/route_settings.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $sdc_flow
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layers [list $clock_min_layer $clock_max_layer]
+set_routing_layers -signal $min_routing_layer-$route_top_layer -clock $clock_min_layer-$clock_max_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# route, then repair on the routes' parasitics
+global_route -congestion_report_file $build/reports/5_1_congestion_first.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# setup repair on global routes takes over ten minutes an iteration at this size, so only the
+# electrical and hold misses are repaired here, and setup is left to the routed database
+global_route -start_incremental
+repair_design -max_utilization $repair_max_utilization
+repair_hold_with_scan
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion
+
+# antennas, with diodes placed by the repair and routed incrementally
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $build/5_1_global_route.odb
