@@ -46,17 +46,20 @@ early: $(BUILD)/3_2_scan_stitch.odb
 ci: model-test cases-check unit xcheck bench mutants flow-ci early
 
 # the routed layout and GDS, the project's own checks on them, then the whole sign-off run
-.PHONY: signoff clock-report
-clock-report: $(ROUTE)
-	$(call run,5_route_clocks_slow,STAGE=5_route CORNER=slow $(OPENROAD) flow/scripts/report_clocks.tcl)
-	$(call run,5_route_clocks_fast,STAGE=5_route CORNER=fast $(OPENROAD) flow/scripts/report_clocks.tcl)
-	@cat $(BUILD)/reports/5_route_clocks_slow.rpt $(BUILD)/reports/5_route_clocks_fast.rpt
+ROUTED_STAGE = $(basename $(notdir $(FINAL_INPUT)))
+.PHONY: signoff clock-report routed-checks
+clock-report: $(FINAL)
+	$(call run,$(ROUTED_STAGE)_clocks_slow,STAGE=$(ROUTED_STAGE) CORNER=slow $(OPENROAD) flow/scripts/report_clocks.tcl)
+	$(call run,$(ROUTED_STAGE)_clocks_typical,STAGE=$(ROUTED_STAGE) CORNER=typical $(OPENROAD) flow/scripts/report_clocks.tcl)
+	$(call run,$(ROUTED_STAGE)_clocks_fast,STAGE=$(ROUTED_STAGE) CORNER=fast $(OPENROAD) flow/scripts/report_clocks.tcl)
 
-signoff: $(GDS)
+routed-checks: $(GDS)
 	$(OPENROAD_PYTHON) flow/scripts/check_floorplan.py $(FINAL)
-	$(MAKE) --no-print-directory check-slices STAGE=5_route
-	$(MAKE) --no-print-directory check-scan STAGE=5_route
-	$(MAKE) --no-print-directory scan-shift STAGE=5_route
-	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory check-slices STAGE=$(ROUTED_STAGE)
+	$(MAKE) --no-print-directory check-scan STAGE=$(ROUTED_STAGE)
+	$(MAKE) --no-print-directory scan-shift STAGE=$(ROUTED_STAGE)
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory clock-report
+
+signoff: routed-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -111,6 +111,7 @@ scan-shift: $(BUILD)/$(STAGE).odb
 # clock tree and routing
 CLOCK_COMMON := $(COMMON) flow/clock_settings.tcl flow/scripts/repair.tcl
 ROUTE_COMMON := $(CLOCK_COMMON) flow/route_settings.tcl
+FINISH_COMMON := $(ROUTE_COMMON) flow/finish_settings.tcl
 CTS := $(BUILD)/4_cts.odb
 .PHONY: cts
 cts: $(CTS)
@@ -135,12 +136,32 @@ $(GLOBAL_ROUTE): $(STAMPS)/global_route.sha
 	$(call run,5_1_global_route,$(OPENROAD) flow/scripts/global_route.tcl)
 	@grep -E "^worst slack|^tns|^Design area" $(LOGS)/5_1_global_route.log
 
-$(eval $(call stamp,route,$(GLOBAL_ROUTE) $(ROUTE_COMMON) flow/scripts/detail_route.tcl))
+$(eval $(call stamp,route,$(GLOBAL_ROUTE) $(FINISH_COMMON) flow/scripts/detail_route.tcl))
 $(ROUTE): $(STAMPS)/route.sha
 	$(call run,5_2_route,$(OPENROAD) flow/scripts/detail_route.tcl)
 	@grep -E "^antenna round|Total number of violations" $(LOGS)/5_2_route.log | tail -4
 
-$(eval $(call stamp,final,$(ROUTE) $(ROUTE_COMMON) flow/scripts/finish.tcl))
+ECO := $(BUILD)/5_3_eco.odb
+.PHONY: eco
+eco: $(ECO)
+
+$(eval $(call stamp,route_extract,$(ROUTE) $(FINISH_COMMON) flow/scripts/extract.tcl))
+$(BUILD)/5_route.spef: $(STAMPS)/route_extract.sha
+	$(call run,5_route_extract,STAGE=5_route $(OPENROAD) flow/scripts/extract.tcl)
+
+$(eval $(call stamp,eco,$(ROUTE) $(BUILD)/5_route.spef $(FINISH_COMMON) flow/scripts/eco.tcl))
+$(ECO): $(STAMPS)/eco.sha
+	$(call run,5_3_eco,$(OPENROAD) flow/scripts/eco.tcl)
+	@grep -E "^eco:|^antenna round|^worst slack|^tns|^Design area" $(LOGS)/5_3_eco.log | tail -8
+	$(call run,5_3_eco_extract,STAGE=5_3_eco $(OPENROAD) flow/scripts/extract.tcl)
+	$(call run,5_3_eco_func,MODE=func STAGE=5_3_eco SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD) flow/scripts/report_mode.tcl)
+	$(call run,5_3_eco_shift,MODE=shift STAGE=5_3_eco SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD) flow/scripts/report_mode.tcl)
+	@grep -hE "^(func|shift) " $(LOGS)/5_3_eco_func.log $(LOGS)/5_3_eco_shift.log
+
+# the finished layout is the routed timing repair's, unless a run names another database
+FINAL_INPUT ?= $(ECO)
+export FINAL_INPUT
+$(eval $(call stamp,final,$(FINAL_INPUT) $(FINISH_COMMON) flow/scripts/finish.tcl))
 $(FINAL): $(STAMPS)/final.sha
 	$(call run,6_final,$(OPENROAD) flow/scripts/finish.tcl)
 

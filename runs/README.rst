@@ -1,9 +1,9 @@
 Runs
 ====
 
-One row a run that decided something. Timing is the slow corner (1.08 V, 125 C) in func mode with
-ideal clocks and placement parasitics, hold the worst of slow and fast. No run reached global
-routing, so overflow and DRC counts are not available yet.
+One row a run that decided something. Timing is the slow corner (1.08 V, 125 C) in func mode, hold
+the worst of slow and fast. Runs A to F have ideal clocks and placement parasitics, G has the clock
+tree with placement parasitics, and H has global-route parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +68,47 @@ routing, so overflow and DRC counts are not available yet.
      - not run
      - 1,304,606 after placement
      - placement_scan, sram_read_paths
+
+   * - G1
+     - 4fb0e4a scripts, platform clock wire figures
+     - clock tree and repair
+     - -0.51
+     - -5.78
+     - 0.07
+     - not run
+     - not run
+     - not recorded
+     - clock_tree
+   * - G2
+     - 4fb0e4a
+     - clock tree on Metal4 and Metal5, repair
+     - -0.44
+     - -5.49
+     - 0.10
+     - not run
+     - not run
+     - 1,407,073 after repair
+     - clock_tree
+   * - H1
+     - 4fb0e4a scripts, signals to Metal5
+     - global route, stopped in repair
+     - -4.01
+     - -610.49
+     - not recorded
+     - 80 global cells
+     - not run
+     - not recorded
+     - global_route
+   * - H2
+     - 4fb0e4a scripts, signals to TopMetal1
+     - global route, hold repair and antennas
+     - -1.41
+     - -278.48
+     - 0.07
+     - none
+     - not run
+     - 1,409,569 after repair
+     - global_route
 
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
 design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).

@@ -1,6 +1,7 @@
 source flow/scripts/load.tcl
 source flow/clock_settings.tcl
 source flow/route_settings.tcl
+source flow/finish_settings.tcl
 read_db $build/5_1_global_route.odb
 set ::clock_tree_built 1
 read_constraints $sdc_flow

@@ -1,5 +1,5 @@
 source flow/scripts/load.tcl
-read_db $build/5_route.odb
+read_db $::env(FINAL_INPUT)
 global_connect
 
 # database and DEF before any extraction, which drops the router's patches

@@ -2,10 +2,21 @@ source flow/scripts/load.tcl
 set mode $::env(MODE)
 set stage $::env(STAGE)
 read_db $build/$stage.odb
-read_constraints [set sdc_$mode]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-estimate_parasitics -placement
+
+# a routed database comes with its extraction and a built tree, whose mean arrival the port budgets
+# read, so the parasitics go in ahead of the constraints
+set ::clock_tree_built [info exists ::env(SPEF)]
+if {$::clock_tree_built} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+  }
+}
+read_constraints [set sdc_$mode]
+if {!$::clock_tree_built} {
+  estimate_parasitics -placement
+}
 
 set reports $build/reports
 require_clean_setup $reports/${stage}_${mode}_check_setup.rpt
