@@ -2,7 +2,7 @@
 Silverbell-EQ integration notes
 =================================
 
-Silverbell-EQ is a flat hard block of about 1,820 x 1,400 µm on IHP SG13G2, with its sample stream
+Silverbell-EQ is a flat hard block of 2,270.40 x 1,746.36 µm on IHP SG13G2, with its sample stream
 on the west edge, its decisions on the east edge and its configuration, clocks, resets and scan on
 the south edge. It runs on two asynchronous clocks and is powered through TopMetal1 straps that are
 also its supply pins. The outline is fixed at RTL freeze.
@@ -153,8 +153,9 @@ fabric-domain flops and ends in the core domain.
 Hand-off views
 ==============
 
-The views below are written from the routed database. The flow does not reach routing yet, so none
-of them is built today, and the README lists what is open.
+The views below are written from the routed database. The flow now builds the routed database,
+its netlist, DEF and GDS (``make gds``), but the LEF abstract, the Liberty models and the SPEF for
+the top level are not written yet, and the README lists what is open.
 
 .. list-table::
    :header-rows: 1
