@@ -166,7 +166,10 @@ $(FINAL): $(STAMPS)/final.sha
 	$(call run,6_final,$(OPENROAD) flow/scripts/finish.tcl)
 
 # the layout is streamed with the kit's cell and SRAM layouts; the technology file's LEF paths count
-# from the DEF's folder, so a run-time copy of it is made there
+# from the DEF's folder, so a run-time copy of it is made there. Four edge and corner cells of the
+# kit's SRAMs are empty in the kit's own layouts, which the streamer counts as errors unless allowed
+GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_.*
+export GDS_ALLOW_EMPTY
 SRAM_NAMES := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -110,6 +110,27 @@ tree with placement parasitics, and H has global-route parasitics.
      - 1,409,569 after repair
      - global_route
 
+   * - I1
+     - b32cd1e scripts, 64 iterations allowed
+     - detailed route, stopped in iteration 12
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 460 after iteration 11
+     - not recorded
+     - detail_route
+   * - I2
+     - b32cd1e
+     - detailed route, 15 iterations; GDS
+     - whole sign-off run
+     - whole sign-off run
+     - whole sign-off run
+     - none
+     - 386
+     - as H2 (fill cells aside)
+     - detail_route
+
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
 design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).
 
