@@ -111,7 +111,7 @@ scan-shift: $(BUILD)/$(STAGE).odb
 # clock tree and routing
 CLOCK_COMMON := $(COMMON) flow/clock_settings.tcl flow/scripts/repair.tcl
 ROUTE_COMMON := $(CLOCK_COMMON) flow/route_settings.tcl
-FINISH_COMMON := $(ROUTE_COMMON) flow/finish_settings.tcl
+FINISH_COMMON := $(ROUTE_COMMON) flow/finish_settings.tcl flow/scripts/routing.tcl
 CTS := $(BUILD)/4_cts.odb
 .PHONY: cts
 cts: $(CTS)

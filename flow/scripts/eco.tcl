@@ -1,4 +1,5 @@
 source flow/scripts/load.tcl
+source flow/scripts/routing.tcl
 source flow/scripts/repair.tcl
 source flow/clock_settings.tcl
 source flow/route_settings.tcl
@@ -59,21 +60,8 @@ global_route -end_incremental -congestion_report_file $build/reports/5_3_congest
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  check_antennas -report_file $build/reports/5_3_antenna_$round.rpt
-  set violations [ant::antenna_violation_count]
-  puts "antenna round $round: $violations nets"
-  if {$violations == 0} {
-    break
-  }
-  remove_fillers
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-}
+route_details 5_3_eco
+repair_routed_antennas 5_3_eco
 
 report_design_area
 write_db $build/5_3_eco.odb

@@ -1,0 +1,22 @@
+proc route_details {stage} {
+  global build route_end_iteration
+  detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+
+# each antenna repair reroutes the nets it touched
+proc repair_routed_antennas {stage} {
+  global build antenna_rounds antenna_diode antenna_iterations antenna_ratio_margin fill_cells
+  for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    check_antennas -report_file $build/reports/${stage}_antenna_$round.rpt
+    set violations [ant::antenna_violation_count]
+    puts "antenna round $round: $violations nets"
+    if {$violations == 0} {
+      return
+    }
+    remove_fillers
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    filler_placement $fill_cells
+    global_connect
+    route_details $stage
+  }
+}
