@@ -16,7 +16,9 @@ TopMetal1 signal routes across the SRAMs. The placed design of run F is `runs/pl
 **The block is not signed off.** The first full pass reaches a routed, filled database: clock
 trees, repair after the tree, global route, antenna repair and detailed route (runs G to I). The
 detailed route still has router violations on the upper layers, setup misses the slow corner and a
-whole `signoff` run on the GDS of run I2 was started on commit 3305ed3 (see "Open" below).
+whole `signoff` run on the GDS of run I2 (started on commit 3305ed3) fails on setup, shift hold,
+electrical limits, one clock pin, antennas and routing, all listed in `signoff/pending` (see "Open"
+below).
 
 ## Targets against results
 
@@ -41,8 +43,13 @@ whole `signoff` run on the GDS of run I2 was started on commit 3305ed3 (see "Ope
 | No control output unknown after reset | four-state simulation | passes (`make xcheck`) | 6e36e9c |
 | Structure, crossings, equivalence, gate-level bench | pass | pass on the placed netlist (`signoff --only structure,crossings`, `--only equiv`, `--only gatesim` with the placed database as `files.odb`) | b7fa31f |
 | Detailed route | no violation | 386 violations after 15 iterations, all at the input SRAM B's supply grid (shorts of VDD and VSS with derotator nets on Metal4 and Metal5); 48 antenna nets left unrepaired | run I2, b32cd1e |
-| Static IR drop | 3% per rail | not analysed | |
-| DRC, LVS, antennas, extracted timing, power | clean | whole `signoff` run not finished | |
+| Static IR drop | 3% per rail | VDD 0.32%, VSS 2.5% (30.5 mV), pass | whole sign-off run on run I2, 3305ed3 |
+| Extracted timing, slow corner | setup and hold met in both modes | func setup -2.526 ns (715 endpoints, -428.6 ns in all); func hold met at every corner; shift hold -2.047 ns at slow on 13 synchronizer first stages | same |
+| Electrical | Liberty and SDC limits | 79 slew and 9 capacitance misses at slow (worst 4.652 ns at a front-end operand register) | same |
+| Clock slew at typical | 150 ps | one pin of 6,760 over (223 ps) | same |
+| Structure, crossings, equivalence, gate-level bench, power | pass | pass on the final netlist | same |
+| Antennas, routing | clean | 48 antenna nets; 375 router markers and 87 shorts at SRAM B | same |
+| DRC, LVS | clean | still running when this was written | same |
 
 Runs E and F are `make place` (12 and 8 threads) on commits 48c4ed0 and 53b380e. Runs G2 and H2
 are `make cts` and `make global-route` with 8 threads, and run I2 is `make route` with 12 threads,
@@ -68,7 +75,10 @@ Open:
 - Detailed route ends with 386 violations, all where the derotator's nets leave the input channel
   over SRAM B's supply grid, and 48 antenna nets whose repair pass was stopped
   (`runs/detail_route.rst`), so the routing, antenna, DRC and LVS checks cannot pass yet.
-- A whole `signoff run` on the GDS, the pending rows from it, and `runs/signoff.csv`.
+- The whole `signoff run` on run I2's GDS: its DRC and LVS had not finished when this was written,
+  and `runs/signoff.csv` is not recorded.
+- Shift-mode hold on the crossings into the core (down to -2.047 ns): the flow repairs hold in func
+  only, where the crossings carry no hold check.
 - The clock trees: 28 tree pins over 150 ps at typical on six upper nets of the gated branches, and
   0.41 ns of spread in the register arrivals.
 - RTL freeze is not declared and the outline is not frozen, because the timing above still calls
