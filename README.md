@@ -49,7 +49,8 @@ below).
 | Clock slew at typical | 150 ps | one pin of 6,760 over (223 ps) | same |
 | Structure, crossings, equivalence, gate-level bench, power | pass | pass on the final netlist | same |
 | Antennas, routing | clean | 48 antenna nets; 375 router markers and 87 shorts at SRAM B | same |
-| DRC, LVS | clean | still running when this was written | same |
+| LVS | clean | fails only by the router shorts at SRAM B, which join VDD and VSS | same |
+| DRC | clean | still running when this was written | same |
 
 Runs E and F are `make place` (12 and 8 threads) on commits 48c4ed0 and 53b380e. Runs G2 and H2
 are `make cts` and `make global-route` with 8 threads, and run I2 is `make route` with 12 threads,
@@ -75,7 +76,7 @@ Open:
 - Detailed route ends with 386 violations, all where the derotator's nets leave the input channel
   over SRAM B's supply grid, and 48 antenna nets whose repair pass was stopped
   (`runs/detail_route.rst`), so the routing, antenna, DRC and LVS checks cannot pass yet.
-- The whole `signoff run` on run I2's GDS: its DRC and LVS had not finished when this was written,
+- The whole `signoff run` on run I2's GDS: its DRC had not finished when this was written,
   and `runs/signoff.csv` is not recorded.
 - Shift-mode hold on the crossings into the core (down to -2.047 ns): the flow repairs hold in func
   only, where the crossings carry no hold check.
