@@ -7,7 +7,9 @@ YOSYS := yosys
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
-COMMON := flow/settings.tcl flow/scripts/load.tcl flow/sdc/silverbell_eq_func.sdc flow/sdc/silverbell_eq_shift.sdc
+COMMON := flow/settings.tcl flow/scripts/load.tcl flow/sdc/silverbell_eq_func.sdc
+# the shift constraints are read only by the mode reports, which list them among their own inputs
+SHIFT_SDC := flow/sdc/silverbell_eq_shift.sdc
 SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 NETLIST := $(BUILD)/synth/silverbell_eq.v
@@ -70,7 +72,7 @@ $(PLACE): $(STAMPS)/place.sha
 	$(call run,3_place,$(OPENROAD) flow/scripts/detail_place.tcl)
 	@grep -E "^worst slack|^Design area" $(LOGS)/3_place.log
 
-$(eval $(call stamp,place_reports,$(PLACE) $(COMMON) flow/scripts/report_mode.tcl flow/scripts/image.tcl))
+$(eval $(call stamp,place_reports,$(PLACE) $(COMMON) $(SHIFT_SDC) flow/scripts/report_mode.tcl flow/scripts/image.tcl))
 $(BUILD)/reports/3_place.done: $(STAMPS)/place_reports.sha
 	$(call run,3_place_func,MODE=func STAGE=3_place $(OPENROAD) flow/scripts/report_mode.tcl)
 	$(call run,3_place_shift,MODE=shift STAGE=3_place $(OPENROAD) flow/scripts/report_mode.tcl)
@@ -149,7 +151,7 @@ $(eval $(call stamp,route_extract,$(ROUTE) $(FINISH_COMMON) flow/scripts/extract
 $(BUILD)/5_route.spef: $(STAMPS)/route_extract.sha
 	$(call run,5_route_extract,STAGE=5_route $(OPENROAD) flow/scripts/extract.tcl)
 
-$(eval $(call stamp,eco,$(ROUTE) $(BUILD)/5_route.spef $(FINISH_COMMON) flow/scripts/eco.tcl))
+$(eval $(call stamp,eco,$(ROUTE) $(BUILD)/5_route.spef $(FINISH_COMMON) $(SHIFT_SDC) flow/scripts/eco.tcl flow/scripts/report_mode.tcl))
 $(ECO): $(STAMPS)/eco.sha
 	$(call run,5_3_eco,$(OPENROAD) flow/scripts/eco.tcl)
 	@grep -E "^eco:|^antenna round|^worst slack|^tns|^Design area" $(LOGS)/5_3_eco.log | tail -8

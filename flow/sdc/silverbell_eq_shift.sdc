@@ -57,3 +57,11 @@ set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports core_rst_n]
 # no hold requirement on the raw reset, as in the mission mode
 set_false_path -hold -from [get_ports core_rst_n]
+
+# While scan_en is high every scan flop takes its scan input, so the functional crossings from fabric_clk
+# into core_clk (the synchronizers' first stages and the settings registers that the synchronized request
+# loads) capture nothing that is used. The fabric tree reaches its registers 1 to 2 ns before the core
+# tree, which a hold check of those D pins counts against the in-phase tester clocks. The chains' own
+# crossing enters scan inputs through the lockup latch of chain 7 and keeps its hold check.
+set shift_crossing_d [get_pins {*_sync.first_stage*/D settings_enable*/D settings_noise_floor*/D settings_reliability_shift*/D}]
+set_false_path -hold -from [get_clocks fabric_clk] -to $shift_crossing_d
