@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/silverbell_eq.toml
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 
 # model, generated cases and unit benches
 .PHONY: model-test cases cases-check docs-check unit bench mutants xcheck ci

@@ -132,12 +132,12 @@ Physical interface
 A 180 µm square at the north-east corner of the die is kept free for the chip's process monitor
 and thermal sensor. The block has no cell, pin, strap or routing there on Metal1 to TopMetal1.
 
-Signals are routed on Metal2 to Metal5 and nothing of the block is above TopMetal1. The supply pins
-VDD and VSS are the vertical TopMetal1 straps. The top level joins them from its own TopMetal2 grid
-with vias where its straps cross them, and owns TopMetal2 over the whole block, including the kit's
-spacing rule for wide TopMetal2 lines (TM2.bR). The block's static drop, at most 3% of the supply on
-each rail, is measured from its TopMetal1 pins, and the top level's drop to those pins comes on top
-of it.
+Signals are routed on Metal2 to TopMetal1, and the clock trees on Metal4 and Metal5. Nothing of the
+block is on TopMetal2. The supply pins VDD and VSS are the vertical TopMetal1 straps. The top level
+joins them from its own TopMetal2 grid with vias where its straps cross them, and owns TopMetal2
+over the whole block, including the kit's spacing rule for wide TopMetal2 lines (TM2.bR). The
+block's static drop, at most 3% of the supply on each rail, is measured from its TopMetal1 pins, and
+the top level's drop to those pins comes on top of it.
 
 
 Scan
@@ -153,27 +153,67 @@ fabric-domain flops and ends in the core domain.
 Hand-off views
 ==============
 
-The views below are written from the routed database. The flow now builds the routed database,
-its netlist, DEF and GDS (``make gds``), but the LEF abstract, the Liberty models and the SPEF for
-the top level are not written yet, and the README lists what is open.
+``make views`` writes the block's views for the top level from the finished database into
+``final/views/`` of the build folder, and then checks them. The layout itself is written by
+``make gds``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 38 62
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - Routed layout of the block
-   * - LEF
-     - Abstract with the pins, the TopMetal1 supply straps and the obstructions
-   * - Liberty
-     - Timing models at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C)
-   * - Netlist
-     - Verilog netlist of the routed block
-   * - SPEF
-     - Parasitics extracted from the routed block
-   * - SDC
-     - Constraints of the func and shift modes
-   * - Slice script and check
-     - The bit-slice placement script and the check that no sliced register has moved more than two
+   * - ``final/silverbell_eq.gds``
+     - Routed layout, with the kit's cell and SRAM layouts
+   * - ``final/views/silverbell_eq.lef``
+     - Abstract with the block's outline, the signal pins on its edges, the TopMetal1 straps as the
+       supply pins ``VDD`` and ``VSS``, and obstructions on Metal1 to TopMetal1
+   * - ``final/views/silverbell_eq_slow.lib``
+     - Timing model at the slow corner (1.08 V, 125 C)
+   * - ``final/views/silverbell_eq_typical.lib``
+     - Timing model at the typical corner (1.20 V, 25 C)
+   * - ``final/views/silverbell_eq_fast.lib``
+     - Timing model at the fast corner (1.32 V, -40 C, with the SRAMs at -55 C)
+   * - ``final/views/silverbell_eq.v``
+     - Verilog netlist of the routed block, without supply connections
+   * - ``final/views/silverbell_eq.spef``
+     - Parasitics extracted from the routed block with the kit's nominal rules, read at every corner
+   * - ``final/views/silverbell_eq_func.sdc``, ``final/views/silverbell_eq_shift.sdc``
+     - The block's own constraints of the func and shift modes
+   * - ``flow/scripts/slices.tcl``, ``flow/scripts/check_slices.tcl``
+     - The bit-slice placement script, and the check that no sliced register has moved more than two
        rows
+
+The netlist and the parasitics in ``final/views/`` are hard links to the files of the finished
+database. The kit characterizes its SRAMs at -55 C for the fast corner, and the fast model uses that
+view. Both constraint files source ``/opt/signoff/sdc.tcl`` of the sign-off installation, which
+gives the port delays against the mean clock arrival at the block's port registers.
+
+The abstract's obstructions cover the whole block on Metal1 to TopMetal1 except the keep-out, which
+has no obstruction and no pin on any layer. The top level routes over the rest of the block only on
+TopMetal2. The abstract has no antenna figures, so the top level's antenna check does not see the
+gates behind the block's inputs. The top level places a diode (sg13g2_antennanp) beside each of the
+block's inputs and beside each gate that the block drives, before global routing.
+
+Each model is written in an openroad session of its own, from the routed parasitics and the func
+constraints, because with several corners in one session the fast model would take the slow
+corner's clock-to-output. A model gives the clock latency of ``core_clk`` and ``fabric_clk`` as
+minimum and maximum clock tree paths, setup and hold checks on each input against its clock, and
+clock-to-output delay and slew on each output against its load. Every arc starts at the pin. The
+driving cells that the block's constraints put on its clock ports are left out while the models are
+written, because the top level times its own clock drivers. The models carry no on-chip variation
+derate, and the top level applies its own.
+
+``core_rst_n`` and ``scan_in`` have setup checks only, because func bounds them with a maximum delay
+and has no hold requirement on them. ``scan_en`` and ``scan_mode`` have no arcs, since func holds
+them at 0, and neither have the inputs that the netlist leaves unread or the outputs that it ties to
+a constant. ``VDD`` and ``VSS`` appear in the models as pins without arcs.
+
+The check of ``make views`` reads every model and the abstract back with OpenROAD. It fails unless
+each model has every port of the netlist with its direction, the latency of both clocks, and arcs
+against the port's clock wherever a path reaches a port (setup and hold checks on an input, with the
+two exceptions above, and clock-to-output on an output). The fast model's clock-to-output at the
+lightest load must be below the slow model's at every output. The check also fails unless the
+abstract has the outline of the die, every port of the netlist as a pin that reaches the block's
+edge, ``VDD`` and ``VSS`` on TopMetal1 alone, obstructions on Metal1 to TopMetal1 and none above,
+and no shape in the keep-out.
