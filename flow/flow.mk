@@ -147,11 +147,15 @@ ECO := $(BUILD)/5_3_eco.odb
 .PHONY: eco
 eco: $(ECO)
 
-$(eval $(call stamp,route_extract,$(ROUTE) $(FINISH_COMMON) flow/scripts/extract.tcl))
-$(BUILD)/5_route.spef: $(STAMPS)/route_extract.sha
-	$(call run,5_route_extract,STAGE=5_route $(OPENROAD) flow/scripts/extract.tcl)
+# the repair starts from the routed database, unless a run names another routed stage of this folder
+ECO_INPUT ?= $(ROUTE)
+ECO_SPEF := $(basename $(ECO_INPUT)).spef
+export ECO_INPUT
+$(eval $(call stamp,route_extract,$(ECO_INPUT) $(FINISH_COMMON) flow/scripts/extract.tcl))
+$(ECO_SPEF): $(STAMPS)/route_extract.sha
+	$(call run,$(basename $(notdir $(ECO_INPUT)))_extract,STAGE=$(basename $(notdir $(ECO_INPUT))) $(OPENROAD) flow/scripts/extract.tcl)
 
-$(eval $(call stamp,eco,$(ROUTE) $(BUILD)/5_route.spef $(FINISH_COMMON) $(SHIFT_SDC) flow/scripts/eco.tcl flow/scripts/report_mode.tcl))
+$(eval $(call stamp,eco,$(ECO_INPUT) $(ECO_SPEF) $(FINISH_COMMON) $(SHIFT_SDC) flow/scripts/eco.tcl flow/scripts/report_mode.tcl))
 $(ECO): $(STAMPS)/eco.sha
 	$(call run,5_3_eco,$(OPENROAD) flow/scripts/eco.tcl)
 	@grep -E "^eco:|^antenna round|^worst slack|^tns|^Design area" $(LOGS)/5_3_eco.log | tail -8

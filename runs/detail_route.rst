@@ -63,3 +63,25 @@ The antenna check then found 48 nets, repair added 78 diodes, and the router sta
 the whole database. That second pass was stopped, and the GDS and the whole sign-off run of this
 pass are made from ``5_2_route_first.odb`` (``make gds FINAL_INPUT=build/flow/5_2_route_first.odb``),
 which still has those 48 antenna violations.
+
+Run K (``make global-route`` and ``make route THREADS=12``, commit 46345e1) closed Metal4 over every
+SRAM to signals before global route, to keep the router out of the gaps between the SRAMs' supply
+pins. Global route gave the same figures as run H2 (-1.41 ns, TNS -278.48 ns, no overflow), and the
+detailed route fell to 237 violations after iteration 13, against 386 in run I2, still all over SRAM
+B::
+
+    Viol/Layer      Metal4   Via4 Metal5 To..a1 To..l1
+    Cut Spacing          0      3      0      0      0
+    Metal Spacing        2      0     17      0     57
+    Short               60      0     61      3     34
+
+Iterations 10 to 13 took 12 to 16 minutes each on one thread, so run K was stopped there and wrote
+no database. The cause lies in the placement: 206 nets join cells south of SRAM B with cells in the
+input channel, most of them near x = 120 to 290 um, and all of them must climb to TopMetal1 at both
+edges of the SRAM, beside its supply pins and the grid's vias.
+
+The routed repair (run L, ``runs/eco.rst``) then started from run I2's first pass. Its incremental
+route, which routes again every net on a cell that the repair changed, ended with no violation,
+those left at SRAM B included, so the flow now takes that path: the route stage stops after its first pass, and
+antenna repair and the last clean-up are left to the repair. Closing Metal4 over the SRAMs was taken
+out again, so that the committed flow rebuilds the database that the sign-off run judged.

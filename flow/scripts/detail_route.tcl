@@ -23,8 +23,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# antennas are repaired in the routed timing repair, whose incremental passes also clear what the
+# router leaves here (runs I2 and L)
 route_details 5_2_route
-write_db $build/5_2_route_first.odb
-repair_routed_antennas 5_2_route
-
 write_db $build/5_route.odb

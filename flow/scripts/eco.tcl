@@ -4,14 +4,20 @@ source flow/scripts/repair.tcl
 source flow/clock_settings.tcl
 source flow/route_settings.tcl
 source flow/finish_settings.tcl
-read_db $build/5_route.odb
+read_db $::env(ECO_INPUT)
+set route_end_iteration $eco_route_end_iteration
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layers [list $clock_min_layer $clock_max_layer]
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_route.spef
-}
 set ::clock_tree_built 1
 read_constraints $sdc_flow
+
+# the placement estimate serves the nets that the repair changes, and the extracted parasitics every
+# other net. With parasitics from the SPEF alone, the repair could not buffer a net (RSZ-0075) and
+# stopped at -1.02 ns (run L); with both it reached -0.43 ns on the same database.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(ECO_INPUT)].spef
+}
 set_routing_layers -signal $min_routing_layer-$route_top_layer -clock $clock_min_layer-$clock_max_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -30,12 +36,75 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# the tree builder leaves a few registers on trunk nets, where they see the trunk's whole wire. One whose
+# clock slew comes near the limit moves to the nearest buffer on its trunk that has room (run I2: one pin
+# at 223 ps at typical against 150).
+set slew_bound [expr {0.9 * [dict get $clock_slew_limit_ps slow] / 1000.0}]
+set rewired [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  foreach iterm $registers {
+    set inst [$iterm getInst]
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    if {$slew <= $slew_bound} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach buffer $buffers {
+      set leaf [[$buffer findITerm X] getNet]
+      if {[llength [$leaf getITerms]] > 8} {
+        continue
+      }
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: [$inst getName] clock slew [format %.3f $slew] ns, no buffer with room on [$net getName]"
+      continue
+    }
+    puts "eco: [$inst getName] clock slew [format %.3f $slew] ns, from [$net getName] to [$best getName]"
+    $iterm disconnect
+    $iterm connect $best
+    dict set rewired [$net getName] $net
+    dict set rewired [$best getName] $best
+  }
+}
+
+# slew and capacitance first (run I2: 79 slew and 9 capacitance misses after routing), then setup
+repair_design -max_utilization $repair_max_utilization
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization
 repair_hold_with_scan
+
+# the scan inputs carry no hold check in func, but shift checks them at the same port timing (run I2
+# missed it by 42 ps at fast on scan_in[3]), so they are repaired here with that check restored
+unset_path_exceptions -hold -from [get_ports scan_in*]
+repair_hold_with_scan
+set_false_path -hold -from [get_ports scan_in*]
 detailed_placement
 
 # wires of every net on a changed cell are routed again
-set touched [dict create]
+set touched $rewired
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -61,7 +130,15 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 route_details 5_3_eco
-repair_routed_antennas 5_3_eco
-
 report_design_area
 write_db $build/5_3_eco.odb
+
+# run L's antenna round stopped the router on congested guides (DRT-0352) after 82 nets had taken
+# diodes, and lost the repaired database with it, so the round now starts from a written database
+# and is kept only if it ends
+if {[catch {repair_routed_antennas 5_3_eco} message]} {
+  puts "eco: antenna round stopped, the database is the one before it: $message"
+} else {
+  report_design_area
+  write_db $build/5_3_eco.odb
+}

@@ -19,9 +19,7 @@ set site_width 0.48
 set row_height 3.78
 
 # outline
-if {$target_utilization_pct eq ""} {
-  set core_area_target [expr {$core_width * $core_height}]
-} else {
+if {$target_utilization_pct ne ""} {
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -41,11 +39,17 @@ if {$target_utilization_pct eq ""} {
 # the margins are whole sites and rows, so the core lands on the placement grid
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
-set die_height [expr {sqrt($core_area_target / $outline_aspect) + 2 * $margin_y}]
-set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
+if {$target_utilization_pct eq ""} {
+  set rows [expr {round($core_height / $row_height)}]
+  set sites [expr {round($core_width / $site_width)}]
+} else {
+  set die_height [expr {sqrt($core_area_target / $outline_aspect) + 2 * $margin_y}]
+  set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
+  set die_height [expr {$rows * $row_height + 2 * $margin_y}]
+  set sites [expr {round(($outline_aspect * $die_height - 2 * $margin_x) / $site_width)}]
+}
 set core_h [expr {$rows * $row_height}]
 set die_height [expr {$core_h + 2 * $margin_y}]
-set sites [expr {round(($outline_aspect * $die_height - 2 * $margin_x) / $site_width)}]
 set core_w [expr {$sites * $site_width}]
 set die_width [expr {$core_w + 2 * $margin_x}]
 set core_x0 $margin_x

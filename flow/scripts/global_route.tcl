@@ -12,19 +12,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The SRAMs leave gaps on Metal4 between their supply pins, and nets that the router took through
-# them over input SRAM B met the supply pins and the grid's vias there (run I2: 161 Metal4 shorts, all
-# over the SRAM). Metal4 over every SRAM is closed to signals, which cross on Metal5 between the grid's
-# stripes and on TopMetal1. The SRAMs' signal pins are all on Metal2.
-set block [ord::get_db_block]
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-}
-
 # route, then repair on the routes' parasitics
 global_route -congestion_report_file $build/reports/5_1_congestion_first.rpt -allow_congestion
 estimate_parasitics -global_routing

@@ -5,7 +5,7 @@ proc route_details {stage} {
 
 # each antenna repair reroutes the nets it touched
 proc repair_routed_antennas {stage} {
-  global build antenna_rounds antenna_diode antenna_iterations antenna_ratio_margin fill_cells
+  global build antenna_rounds antenna_diode antenna_ratio_margin fill_cells
   for {set round 1} {$round <= $antenna_rounds} {incr round} {
     check_antennas -report_file $build/reports/${stage}_antenna_$round.rpt
     set violations [ant::antenna_violation_count]
@@ -14,7 +14,8 @@ proc repair_routed_antennas {stage} {
       return
     }
     remove_fillers
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    # on detailed routes the repair takes one iteration (GRT-0121)
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
     filler_placement $fill_cells
     global_connect
     route_details $stage
