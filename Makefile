@@ -62,5 +62,11 @@ routed-checks: $(GDS)
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory clock-report
 
+# the routed area, and the outline at which it fills the frozen share of the core
+.PHONY: outline
+outline: $(FINAL)
+	$(call run,6_outline,$(OPENROAD) flow/scripts/report_outline.tcl)
+	@tail -n 2 $(LOGS)/6_outline.log
+
 signoff: routed-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

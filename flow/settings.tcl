@@ -28,13 +28,16 @@ set tie_low {sg13g2_tielo L_LO}
 
 # floorplan
 set site CoreSite
-# the core until RTL freeze, about 1820 x 1400 um, of which the outline keeps only the area
-set core_width 1820
-set core_height 1400
+# the core frozen at RTL freeze: on the die of 2309.76 x 1776.60 um, run M's routed cells and macros
+# (2,115,678 um2) fill 52.7% of its core (make outline)
+set core_width 2289.60
+set core_height 1753.92
 set core_margin 10.08
 set outline_aspect 1.3
-# the outline is sized from synthesis only when this is set (53 at RTL freeze)
-set target_utilization_pct 53
+# the share of the core that the routed cells and macros fill in the frozen outline
+set outline_frozen_pct 53
+# the outline is sized from synthesis only when this is set, as it was until RTL freeze (53)
+set target_utilization_pct ""
 # scan, clock tree and repair, added to the synthesized cell area before sizing the core
 set growth_allowance_pct 30
 set keepout_size 180

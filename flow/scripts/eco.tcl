@@ -10,22 +10,10 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layers [list $clock_min_layer $clock_max_layer]
 set ::clock_tree_built 1
 read_constraints $sdc_flow
-
-# the placement estimate serves the nets that the repair changes, and the extracted parasitics every
-# other net. With parasitics from the SPEF alone, the repair could not buffer a net (RSZ-0075) and
-# stopped at -1.02 ns (run L); with both it reached -0.43 ns on the same database.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner [file rootname $::env(ECO_INPUT)].spef
-}
 set_routing_layers -signal $min_routing_layer-$route_top_layer -clock $clock_min_layer-$clock_max_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 
 # every cell as routed, to find what the repair adds, resizes or moves
 set block [ord::get_db_block]
@@ -33,6 +21,13 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(ECO_INPUT)].spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 remove_fillers
 global_route -start_incremental
@@ -89,6 +84,15 @@ foreach net [$block getNets] {
     dict set rewired [$net getName] $net
     dict set rewired [$best getName] $best
   }
+}
+
+# the global routes' estimate serves the nets that the repair changes, and the extracted parasitics
+# every other net. With parasitics from the SPEF alone the repair could not buffer a net (RSZ-0075)
+# and stopped at -1.02 ns (run L). A placement estimate conflicts with the incremental global route,
+# and any estimate with the clock sinks' moves above (EST-0104), so it comes after them.
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(ECO_INPUT)].spef
 }
 
 # slew and capacitance first (run I2: 79 slew and 9 capacitance misses after routing), then setup
