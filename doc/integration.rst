@@ -2,10 +2,11 @@
 Silverbell-EQ integration notes
 =================================
 
-Silverbell-EQ is a flat hard block of 2,270.40 x 1,746.36 µm on IHP SG13G2, with its sample stream
+Silverbell-EQ is a flat hard block of 2,309.76 x 1,776.60 µm on IHP SG13G2, with its sample stream
 on the west edge, its decisions on the east edge and its configuration, clocks, resets and scan on
 the south edge. It runs on two asynchronous clocks and is powered through TopMetal1 straps that are
-also its supply pins. The outline is fixed at RTL freeze.
+also its supply pins. The outline was fixed at RTL freeze, and the views of the first full pass
+still have that pass's die of 2,270.40 x 1,746.36 µm.
 
 
 Clocks

@@ -801,11 +801,13 @@ the typical corner.
 Floorplan
 =========
 
-The core is 1,820 x 1,400 µm (1.3:1) until RTL freeze, when the outline is set from the first full
-pass so that cells and macros fill 53% of the core. The SRAMs take 2 x 596.48 x 118.78 + 6 x 784.48
-x 118.78 = 700,783 µm² by their LEF sizes. The standard cells are estimated at 650,000 µm² after
-scan, clock tree and repair, so the core needs (700,783 + 650,000) / 0.53 = 2,548,000 µm², which is
-1,820 x 1,400 µm at 1.3:1.
+The die is 2,309.76 x 1,776.60 µm (1.3:1), with a core of 2,289.60 x 1,753.92 µm, set at RTL freeze
+from the first full pass so that its routed cells and macros fill 53% of the core. The SRAMs take
+2 x 596.48 x 118.78 + 6 x 784.48 x 118.78 = 700,783 µm² by their LEF sizes, and the routed standard
+cells of that pass took 1,414,895 µm² (fill cells aside), so they fill (700,783 + 1,414,895) /
+(2,289.60 x 1,753.92) = 52.7% of the core on whole rows and sites. The plan had estimated the cells at
+650,000 µm² and a core of 1,820 x 1,400 µm, and the first pass was built on a core sized from
+synthesis at 53% with 30% added for scan, clock tree and repair (2,250.24 x 1,723.68 µm).
 
 ::
 

@@ -131,6 +131,37 @@ tree with placement parasitics, and H has global-route parasitics.
      - as H2 (fill cells aside)
      - detail_route
 
+   * - K
+     - 46345e1
+     - global route with Metal4 closed over the SRAMs, detailed route stopped after iteration 13
+     - -1.41 (global route)
+     - -278.48 (global route)
+     - 0.07 (global route)
+     - none
+     - 237 after iteration 13
+     - as H2
+     - detail_route
+   * - L
+     - 2259a14 scripts, on I2's first pass
+     - routed repair on the SPEF alone; stopped in the antenna round
+     - -1.02 (repair's own figure)
+     - -184.9 (repair's own figure)
+     - 0.10 (repair's own figure)
+     - none
+     - 0 before the antenna round
+     - not written
+     - eco
+   * - M
+     - 02694ef scripts, on I2's first pass
+     - routed repair on the global routes' estimate under the SPEF; GDS; whole sign-off run
+     - whole sign-off run
+     - whole sign-off run
+     - whole sign-off run
+     - none
+     - 0 (68 antenna nets)
+     - 1,414,895 routed, fill cells aside
+     - eco
+
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
 design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).
 

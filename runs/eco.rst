@@ -37,3 +37,49 @@ route, and so did a global-route estimate made before the clock sinks were moved
 Run M (``make eco THREADS=12``, same input) moves the clock sinks on the SPEF's figures, then loads
 the global routes' estimate and reads the SPEF again over it. ``repair_design`` then inserted 35
 buffers and setup repair started from -0.84 ns instead of -1.93 ns.
+
+Run M then repaired to -0.514 ns by its own figures (112 endpoints), routed again the 4,212 nets
+of its changed cells and ended with no violation (11,198 after iteration 0, 23 after iteration 5,
+none after iteration 6). Its antenna round (68 nets) stopped on DRT-0352 as in run L, so the
+database is the one before it. The whole sign-off run on its GDS
+(``signoff run signoff/silverbell_eq.toml -j 7 --record``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run I2 (first pass, no repair)
+     - Run M
+   * - routing
+     - 375 markers, 87 shorts at SRAM B
+     - pass
+   * - slack, func setup at slow
+     - -2.526 ns, 715 endpoints, -428.6 ns
+     - -9.362 ns, 659 endpoints, -261.3 ns
+   * - slack, func recovery at slow
+     - met
+     - -3.156 ns, 48 endpoints
+   * - slack, shift hold
+     - -2.047 ns at slow
+     - met
+   * - electrical, slow
+     - 79 slew and 9 capacitance misses
+     - 106 slew and 36 capacitance misses
+   * - clocks
+     - one pin at 223 ps at typical
+     - pass
+   * - antenna
+     - 48 nets
+     - 68 nets
+
+The worst setup path now runs from ``u_input_buffer.rotate_word[13]`` to
+``u_derotator.scaled_im[23]`` through three gates, each driving 0.26 to 0.39 pF with slews of 2.4
+to 4.7 ns, and the recovery misses come through reset-tree buffers that drive up to 0.43 pF in the
+same unit. The repair ran before its route and never saw those nets. A second round on run M's
+database (``ECO_INPUT=5_3_eco_M.odb``) stopped at once::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'rebuffer51816/X' and net
+    'net51810' at grid (565200, 1566000): found route to 1 pins, expected 2
+
+So the repair cannot yet be repeated on its own result, and the input buffer's placement across
+SRAM B, which makes those routes, is the fix to make first.

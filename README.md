@@ -8,85 +8,96 @@ Python reference model in `model/`.
 
 ![Routed block](runs/route.png)
 
-The picture is the routed design of run I2 (`runs/detail_route.rst`): input buffer pair on the west
-edge, survivor SRAM column on the east edge under the north-east keep-out, lanes, state bank,
-estimator and front end between them, TopMetal1 supply straps across the whole block and
-TopMetal1 signal routes across the SRAMs. The placed design of run F is `runs/place.png`.
+The picture is the routed design of run M (`runs/eco.rst`): input buffer pair on the west edge,
+survivor SRAM column on the east edge under the north-east keep-out, lanes, state bank, estimator
+and front end between them, TopMetal1 supply straps across the whole block and TopMetal1 signal
+routes across the SRAMs. The placed design of run F is `runs/place.png`.
 
-**The block is not signed off.** The first full pass reaches a routed, filled database: clock
-trees, repair after the tree, global route, antenna repair and detailed route (runs G to I). The
-detailed route still has router violations on the upper layers, setup misses the slow corner and a
-whole `signoff` run on the GDS of run I2 (started on commit 3305ed3) fails on setup, shift hold,
-electrical limits, one clock pin, antennas and routing, all listed in `signoff/pending` (see "Open"
-below).
+**The block is not signed off.** The first full pass is routed, filled and
+streamed, and the whole `signoff` run in both modes has been made on it (run M, recorded in
+`runs/signoff.csv`). Its router leaves no violation and shift hold and the clock trees now pass,
+but setup and recovery at the slow corner, electrical limits and antennas fail, all listed in
+`signoff/pending` (see "Open" below). RTL freeze is declared and the outline is frozen (see
+"RTL freeze and outline").
 
 ## Targets against results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | -0.44 ns (TNS -5.49 ns) after the clock tree and repair, placement parasitics; -1.41 ns (TNS -278 ns) on global-route parasitics, before any setup repair there | runs G2, H2 (`runs/clock_tree.rst`, `runs/global_route.rst`), 4fb0e4a |
-| Hold, slow and fast corners | met | +0.10 ns after the tree; +0.07 ns on global routes | runs G2, H2 |
-| Fabric clock | 15 ns | no fabric path among the worst after the tree | run G2 |
-| Clock trees | slew at most 150 ps at typical; insertion and skew reported | `core_clk` mean register arrival 1.84 ns at typical, spread 0.41 ns; 28 tree pins over 150 ps (worst 316 ps), on six nets; `fabric_clk` 0.28 ns, spread 0.005 ns, 55 ps | run G2, `flow/scripts/report_clocks.tcl` (placement parasitics, an estimate) |
+| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | -9.362 ns (659 endpoints, -261.3 ns in all) after routing; the worst paths run through input-buffer nets of 0.3 to 0.43 pF from the repair's own incremental route. Before it: -0.34 ns placed, -0.44 ns after the tree, -1.41 ns on global routes | whole sign-off run on run M; runs F, G2, H2 |
+| Core clock, typical corner | setup met | -1.923 ns on one endpoint (the same nets) | run M |
+| Recovery, slow corner | met | -3.156 ns on 48 input-buffer registers, through the reset tree's nets of up to 0.43 pF | run M |
+| Hold, every corner, both modes | met | met (shift hold on the crossings into the core is cut by a reasoned exception, `flow/sdc/silverbell_eq_shift.sdc`) | run M |
+| Clock trees | slew at most 150 ps at typical; insertion and skew reported | all tree pins within the limit (worst 81.7 ps at typical); `core_clk` registers at 1.479 ns mean, 0.332 ns spread at typical (2.324 ns, 0.532 ns at slow); `fabric_clk` 0.241 ns | run M, sign-off `clocks` and `make clock-report` (extracted, nominal rules) |
 | Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | `make bench`, 6e36e9c |
 | Cycles per trellis step, `LANES` = 2 | at most 16 | 16 (`FIGURE symbol_cycles`) | same |
 | Estimator latency | within 650 cycles | 396 cycles (unit bench) | e33e02a |
 | Cells | about 32,000 (estimate) | 82,343 logic cells and 5,247 buffers and ties after synthesis; `LANES` = 2 is the nearest | 791ca29 |
-| Outline 1.3:1 at 53% | fixed at RTL freeze | die 2,270.40 x 1,746.36 um; cells and macros 54% of the core after global route (2,110,352 um2) | run H2 |
-| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the placed and globally routed databases | runs F, H2 |
-| Scan | eight chains, balanced within 2% | 8 chains of 844 to 845 flops (0.12%), chain 7 through a lockup latch; the shift simulation passes every chain on the placed netlist | run F |
-| Bit slices | no sliced register more than two rows from its site | 2,602 registers, largest distance 0.00 um after detailed placement | run F |
-| SRAM read paths, slow corner | 5.6 ns clock to data, read register beside the pins | worst slack +1.40 ns (input buffers), +1.51 ns (survivor banks) with ideal clocks | run E, `runs/sram_read_paths.rst` |
-| Bench on RTL | all runs pass | 11 of 11 | `make bench`, 6e36e9c |
-| Coverage | 90% lines and branches | 99.35% lines, 99.30% branches | `make mutants`, 6e36e9c |
+| Outline 1.3:1 at 53% | fixed at RTL freeze | frozen at 2,309.76 x 1,776.60 um (core 2,289.60 x 1,753.92 um), where run M's routed 2,115,678 um2 fill 52.7%; run M itself has the pass's die of 2,270.40 x 1,746.36 um at 54.5% | `make outline` on run M, 02694ef |
+| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the routed database | run M |
+| Scan | eight chains, balanced within 2% | 8 chains of 844 to 845 flops (0.12%), chain 7 through a lockup latch; the shift simulation passes every chain on the routed netlist | run M |
+| Bit slices | no sliced register more than two rows from its site | 2,602 registers, largest distance 0.00 um after the routed repair | run M |
+| Bench on RTL | all runs pass | 11 of 11 | whole sign-off run, run M |
+| Coverage | 90% lines and branches | 99.35% lines, 99.30% branches | `make mutants`, 6e36e9c; passes in run M |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, control 12 of 20 (listed in `signoff/pending`, `runs/mutants.rst`) | same |
 | No control output unknown after reset | four-state simulation | passes (`make xcheck`) | 6e36e9c |
-| Structure, crossings, equivalence, gate-level bench | pass | pass on the placed netlist (`signoff --only structure,crossings`, `--only equiv`, `--only gatesim` with the placed database as `files.odb`) | b7fa31f |
-| Detailed route | no violation | 386 violations after 15 iterations, all at the input SRAM B's supply grid (shorts of VDD and VSS with derotator nets on Metal4 and Metal5); 48 antenna nets left unrepaired | run I2, b32cd1e |
-| Static IR drop | 3% per rail | VDD 0.32%, VSS 2.5% (30.5 mV), pass | whole sign-off run on run I2, 3305ed3 |
-| Extracted timing, slow corner | setup and hold met in both modes | func setup -2.526 ns (715 endpoints, -428.6 ns in all); func hold met at every corner; shift hold -2.047 ns at slow on 13 synchronizer first stages | same |
-| Electrical | Liberty and SDC limits | 79 slew and 9 capacitance misses at slow (worst 4.652 ns at a front-end operand register) | same |
-| Clock slew at typical | 150 ps | one pin of 6,760 over (223 ps) | same |
-| Structure, crossings, equivalence, gate-level bench, power | pass | pass on the final netlist | same |
-| Antennas, routing | clean | 48 antenna nets; 375 router markers and 87 shorts at SRAM B | same |
-| LVS | clean | fails only by the router shorts at SRAM B, which join VDD and VSS | same |
-| DRC | clean | still running when this was written | same |
+| Structure, crossings, equivalence, gate-level bench, power | pass | pass on the final netlist | run M |
+| Detailed route | no violation | none after the routed repair's incremental route | run M |
+| Antennas | clean | 68 nets over the ratio (worst 659.69 on Metal3) | run M |
+| Electrical | Liberty and SDC limits | 106 slew and 36 capacitance misses at slow (worst 5.224 ns, 434.1 fF) | run M |
+| Static IR drop | 3% per rail | VDD 0.33%, VSS 2.57% (30.8 mV) | run M |
+| LVS | clean | pass (the kit's SRAMs as black boxes) | run M |
+| DRC | clean | not finished when this was written (the kit's deck in the whole sign-off run) | run M |
 
-Runs E and F are `make place` (12 and 8 threads) on commits 48c4ed0 and 53b380e. Runs G2 and H2
-are `make cts` and `make global-route` with 8 threads, and run I2 is `make route` with 12 threads,
-on the scripts committed in 4fb0e4a and b32cd1e. Figures on placement and global-route parasitics
-are estimates, and extracted timing comes from the whole sign-off run.
+Run M is run I2's first route pass (commit b32cd1e, on the pass's die of 2,270.40 x 1,746.36 um)
+repaired by `make eco ECO_INPUT=build/flow/5_2_route_first.odb` with the scripts of commit 02694ef.
+Commit 2259a14 runs the same stages up to that route pass with `make route`; from 02694ef on, the
+floorplan takes the frozen outline instead, so a rebuild there gives a new die. Its figures come from the
+project's own checks (`make routed-checks`, `make views`) and from one whole `signoff run
+--record` (signoff 1.6d) on its GDS, started on commit 02694ef. Runs E and F are `make place` on
+commits 48c4ed0 and 53b380e, and runs G2 and H2 `make cts` and `make global-route` on 4fb0e4a.
+Figures on placement and global-route parasitics are estimates.
 
 ## Closed and open
 
 Closed: the specification (`doc/`, with the clock-tree plan), the reference model and its tests,
 the RTL at full size, the top-level bench (bit-exact on all eleven runs), the unit benches, the
-four-state reset check, constraints for `func` and `shift`, the crossings listed for sign-off, and
-the flow from synthesis through scan replacement, bit slices, power grid, placement, chain
-stitching, clock trees, repair after the tree, global route with antenna repair and detailed route,
-with its floorplan, scan, slice and clock checks.
+four-state reset check, constraints for `func` and `shift`, the crossings listed for sign-off, the
+flow from synthesis through scan replacement, bit slices, power grid, placement, chain stitching,
+clock trees, global route, detailed route and the routed repair to GDS, with its floorplan, scan,
+slice and clock checks, and the hand-off views (`make views`, `doc/integration.rst`). In run M's
+whole sign-off run, routing, shift hold and the clock trees pass where run I2 failed.
 
-Open:
-- Setup at the slow corner. The worst paths after the tree are the lanes' stage 1 (interference
-  and residual) and stage 2 (matched combine), the estimator's channel taps and the front end's
-  operand registers. The front end's paths cross both input SRAMs, whose logic the placer spreads
-  north and south of them; the lanes' stage 1 needs RTL work (`runs/clock_tree.rst`,
-  `runs/global_route.rst`). Setup repair on the global routes made no step in ten minutes, so it
-  is left to the routed database: `flow/scripts/eco.tcl` (`make eco`) is written but has not run.
-- Detailed route ends with 386 violations, all where the derotator's nets leave the input channel
-  over SRAM B's supply grid, and 48 antenna nets whose repair pass was stopped
-  (`runs/detail_route.rst`), so the routing, antenna, DRC and LVS checks cannot pass yet.
-- The whole `signoff run` on run I2's GDS: its DRC had not finished when this was written,
-  and `runs/signoff.csv` is not recorded.
-- Shift-mode hold on the crossings into the core (down to -2.047 ns): the flow repairs hold in func
-  only, where the crossings carry no hold check.
-- The clock trees: 28 tree pins over 150 ps at typical on six upper nets of the gated branches, and
-  0.41 ns of spread in the register arrivals.
-- RTL freeze is not declared and the outline is not frozen, because the timing above still calls
-  for RTL changes. At 53% the outline from this pass would be about 2,295 x 1,770 um.
+### RTL freeze and outline
+
+RTL freeze is declared at commit 02694ef. The RTL has not changed since e33e02a, and from now on
+an RTL change needs a reason from a report, a review or a failing test. The slow-corner misses
+above come from routing and repair, not from the logic: placed, the design was within 0.34 ns of the
+period (run F). The outline is frozen at the 1.3:1 die of 2,309.76 x 1,776.60 um, at which run M's
+routed cells and macros (2,115,678 um2, fill cells aside) fill 52.7% of the core
+(`make outline`, `flow/settings.tcl`). Run M was built on the pass's own die of 2,270.40 x
+1,746.36 um, where they fill 54.5%.
+
+### Open
+
+- Setup and recovery at the slow corner (-9.362 ns and -3.156 ns) and the electrical misses. The
+  routed repair (run M) repaired on the first route's parasitics, and its own incremental route then
+  gave a few input-buffer, derotator and reset-tree nets 0.3 to 0.43 pF, which no repair saw. A
+  second repair round on run M's database stopped in `repair_design` (RSZ-0074, a net whose global
+  route reached one pin of two). The cause lies in the placement: the placer puts input-buffer logic
+  south of SRAM B, so 206 nets cross that SRAM (`runs/detail_route.rst`). The next pass needs the
+  input buffer's logic kept in its channel, then the lanes' stage 1 (0.34 ns over when placed).
+- Antennas: 68 nets. The repair's antenna round stops on congested guides (DRT-0352), so its
+  diodes are not kept.
+- DRC: the kit's deck had not finished on run M's GDS when this was written, and the rest of the
+  whole sign-off run (RTL match, record) with it.
 - Control-logic mutants: 12 of 20 against a bar of 14; the eight survivors change no output port
   (`runs/mutants.rst`).
-- Hand-off views (LEF, Liberty, SPEF) are not written.
+- The architecture asks that every input be read. `ahb_hwdata[31:8]` and `ahb_htrans[0]` are not,
+  because no register has a field above bit 7 and a zero-wait-state slave treats SEQ like NONSEQ;
+  they are listed with that reason for the structure check.
+- The Liberty models carry no derate, and the SDC files that go with the views source the
+  sign-off installation's `sdc.tcl` (`doc/integration.rst`).
 - The block is 2.6 times the cell estimate (`runs/synthesis_size.rst`).
 
 ## Use
@@ -103,11 +114,14 @@ reset check, `signoff` on the lock, design and bench, mutants and coverage, the 
 stitching with the floorplan and scan checks, and `signoff --early` on the stitched database.
 
 Other targets: `make place` (through detailed placement with reports, picture and checks),
-`make cts`, `make global-route`, `make route`, `make eco` and `make gds` (the later stages; `make gds
-FINAL_INPUT=build/flow/5_route.odb` skips the ECO), `make signoff` (GDS, the routed floorplan,
-slice, scan, shift, reset and clock checks, then the whole sign-off run),
-`make bench`, `make mutants`, `make cases` (regenerates `tests/cases/`), `make unit`. `LANES`,
-`THREADS` and `BUILD` can be set on the command line. `build/` may be a link to a cache folder.
+`make cts`, `make global-route`, `make route` (the router's first pass), `make eco` (timing,
+electrical and antenna repair on the routed database, with its incremental route; `ECO_INPUT` names
+another routed database of the build folder), `make gds`, `make views` (LEF abstract, Liberty per
+corner, SPEF, netlist and SDC for the top level, with their check), `make outline` (the routed area
+and the outline that follows from it), `make signoff` (GDS, the routed floorplan, slice, scan,
+shift, reset and clock checks, then the whole sign-off run), `make bench`, `make mutants`,
+`make cases` (regenerates `tests/cases/`), `make unit`. `LANES`, `THREADS` and `BUILD` can be set on
+the command line. `build/` may be a link to a cache folder.
 
 ## Layout of the repository
 
