@@ -25,7 +25,7 @@ $(VIEWS)/silverbell_eq.lef: $(STAMPS)/abstract.sha
 	$(call run,7_abstract,$(OPENROAD) flow/scripts/abstract.tcl)
 
 # one openroad session for each corner's model
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,liberty_$(corner),$(FINAL) $(FINAL_SPEF) $(COMMON) flow/scripts/timing_model.tcl,CORNER=$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,liberty_$(corner),$(FINAL) $(FINAL_SPEF) $(COMMON) flow/scripts/corner.tcl flow/scripts/timing_model.tcl,CORNER=$(corner))))
 $(VIEWS)/silverbell_eq_%.lib: $(STAMPS)/liberty_%.sha
 	$(call run,7_liberty_$*,CORNER=$* $(OPENROAD) flow/scripts/timing_model.tcl)
 

@@ -7,15 +7,8 @@ set corner $::env(CORNER)
 set report $build/reports/${stage}_clocks_${corner}.rpt
 file mkdir [file dirname $report]
 
-# one corner a session, so that no arrival mixes the libraries of two corners
-if {![dict exists $cell_libs $corner]} {
-  error "no corner $corner in the settings"
-}
-define_corners $corner
-read_liberty -corner $corner [dict get $cell_libs $corner]
-foreach master $sram_masters {
-  read_liberty -corner $corner $sram_dir/lib/${master}_[dict get $sram_lib_corners $corner].lib
-}
+source flow/scripts/corner.tcl
+read_corner $corner
 read_db $build/$stage.odb
 
 # mission constraints with the tree built, so the clocks are propagated

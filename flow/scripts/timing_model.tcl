@@ -5,16 +5,8 @@ set corner $::env(CORNER)
 set views $build/final/views
 file mkdir $views
 
-# one corner a session, because with several loaded the fast model takes the slow corner's
-# clock-to-output and hides hold misses at the top level
-if {![dict exists $cell_libs $corner]} {
-  error "no corner $corner in the settings"
-}
-define_corners $corner
-read_liberty -corner $corner [dict get $cell_libs $corner]
-foreach master $sram_masters {
-  read_liberty -corner $corner $sram_dir/lib/${master}_[dict get $sram_lib_corners $corner].lib
-}
+source flow/scripts/corner.tcl
+read_corner $corner
 read_db $build/final/silverbell_eq.odb
 read_spef -corner $corner $build/final/silverbell_eq.spef
 
