@@ -13,11 +13,11 @@ survivor SRAM column on the east edge under the north-east keep-out, lanes, stat
 and front end between them, TopMetal1 supply straps across the whole block and TopMetal1 signal
 routes across the SRAMs. The placed design of run F is `runs/place.png`.
 
-**The block is not signed off.** The first full pass is routed, filled and
-streamed, and the whole `signoff` run in both modes has been made on it (run M, recorded in
-`runs/signoff.csv`). Its router leaves no violation and shift hold and the clock trees now pass,
-but setup and recovery at the slow corner, electrical limits and antennas fail, all listed in
-`signoff/pending` (see "Open" below). RTL freeze is declared and the outline is frozen (see
+**The block is not signed off.** The first full pass is routed, filled and streamed, and a whole
+`signoff` run in both modes was started on it (run M). Every check but DRC has reported: the
+router leaves no violation and LVS, shift hold and the clock trees now pass, but setup and recovery
+at the slow corner, electrical limits and antennas fail, all listed in `signoff/pending` (see
+"Open" below). RTL freeze is declared and the outline is frozen (see
 "RTL freeze and outline").
 
 ## Targets against results
@@ -41,7 +41,7 @@ but setup and recovery at the slow corner, electrical limits and antennas fail, 
 | Coverage | 90% lines and branches | 99.35% lines, 99.30% branches | `make mutants`, 6e36e9c; passes in run M |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, control 12 of 20 (listed in `signoff/pending`, `runs/mutants.rst`) | same |
 | No control output unknown after reset | four-state simulation | passes (`make xcheck`) | 6e36e9c |
-| Structure, crossings, equivalence, gate-level bench, power | pass | pass on the final netlist | run M |
+| Structure, crossings, equivalence, RTL match, gate-level bench, power | pass | pass on the final netlist | run M |
 | Detailed route | no violation | none after the routed repair's incremental route | run M |
 | Antennas | clean | 68 nets over the ratio (worst 659.69 on Metal3) | run M |
 | Electrical | Liberty and SDC limits | 106 slew and 36 capacitance misses at slow (worst 5.224 ns, 434.1 fF) | run M |
@@ -71,9 +71,9 @@ whole sign-off run, routing, shift hold and the clock trees pass where run I2 fa
 ### RTL freeze and outline
 
 RTL freeze is declared at commit 02694ef. The RTL has not changed since e33e02a, and from now on
-an RTL change needs a reason from a report, a review or a failing test. The slow-corner misses
-above come from routing and repair, not from the logic: placed, the design was within 0.34 ns of the
-period (run F). The outline is frozen at the 1.3:1 die of 2,309.76 x 1,776.60 um, at which run M's
+an RTL change needs a reason from a report, a review or a failing test. The worst slow-corner
+misses above come from routing and repair. The logic's own worst path, the lanes' stage 1, was
+0.34 ns over when placed (run F), within the 5% that the placement target allows. The outline is frozen at the 1.3:1 die of 2,309.76 x 1,776.60 um, at which run M's
 routed cells and macros (2,115,678 um2, fill cells aside) fill 52.7% of the core
 (`make outline`, `flow/settings.tcl`). Run M was built on the pass's own die of 2,270.40 x
 1,746.36 um, where they fill 54.5%.
@@ -89,8 +89,8 @@ routed cells and macros (2,115,678 um2, fill cells aside) fill 52.7% of the core
   input buffer's logic kept in its channel, then the lanes' stage 1 (0.34 ns over when placed).
 - Antennas: 68 nets. The repair's antenna round stops on congested guides (DRT-0352), so its
   diodes are not kept.
-- DRC: the kit's deck had not finished on run M's GDS when this was written, and the rest of the
-  whole sign-off run (RTL match, record) with it.
+- DRC: the kit's deck had not finished on run M's GDS when this was written, so the whole run is
+  not recorded in `runs/signoff.csv` yet.
 - Control-logic mutants: 12 of 20 against a bar of 14; the eight survivors change no output port
   (`runs/mutants.rst`).
 - The architecture asks that every input be read. `ahb_hwdata[31:8]` and `ahb_htrans[0]` are not,
