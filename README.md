@@ -14,10 +14,11 @@ and front end between them, TopMetal1 supply straps across the whole block and T
 routes across the SRAMs. The placed design of run F is `runs/place.png`.
 
 **The block is not signed off.** The first full pass is routed, filled and streamed, and a whole
-`signoff` run in both modes was started on it (run M). Every check but DRC has reported: the
-router leaves no violation and LVS, shift hold and the clock trees now pass, but setup and recovery
-at the slow corner, electrical limits and antennas fail, all listed in `signoff/pending` (see
-"Open" below). RTL freeze is declared and the outline is frozen (see
+`signoff` run in both modes has been made on it (run M, recorded in `runs/signoff.csv`). Routing,
+DRC, LVS, shift hold and the clock trees pass, but setup and recovery at the slow corner, setup at
+typical, electrical limits and antennas fail, all now listed in `signoff/pending` (see "Open"
+below). The run's verdict was FAIL rather than OPEN because the pending list it read still named
+the items that now pass and lacked the new misses; the list has been brought up to date since. RTL freeze is declared and the outline is frozen (see
 "RTL freeze and outline").
 
 ## Targets against results
@@ -47,7 +48,8 @@ at the slow corner, electrical limits and antennas fail, all listed in `signoff/
 | Electrical | Liberty and SDC limits | 106 slew and 36 capacitance misses at slow (worst 5.224 ns, 434.1 fF) | run M |
 | Static IR drop | 3% per rail | VDD 0.33%, VSS 2.57% (30.8 mV) | run M |
 | LVS | clean | pass (the kit's SRAMs as black boxes) | run M |
-| DRC | clean | not finished when this was written (the kit's deck in the whole sign-off run) | run M |
+| DRC | clean | pass (the kit's SRAMs as black boxes; density not checked by the run) | run M |
+| Power, typical, bench workload | reported | 84.97 mW | run M |
 
 Run M is run I2's first route pass (commit b32cd1e, on the pass's die of 2,270.40 x 1,746.36 um)
 repaired by `make eco ECO_INPUT=build/flow/5_2_route_first.odb` with the scripts of commit 02694ef.
@@ -89,8 +91,6 @@ routed cells and macros (2,115,678 um2, fill cells aside) fill 52.7% of the core
   input buffer's logic kept in its channel, then the lanes' stage 1 (0.34 ns over when placed).
 - Antennas: 68 nets. The repair's antenna round stops on congested guides (DRT-0352), so its
   diodes are not kept.
-- DRC: the kit's deck had not finished on run M's GDS when this was written, so the whole run is
-  not recorded in `runs/signoff.csv` yet.
 - Control-logic mutants: 12 of 20 against a bar of 14; the eight survivors change no output port
   (`runs/mutants.rst`).
 - The architecture asks that every input be read. `ahb_hwdata[31:8]` and `ahb_htrans[0]` are not,
