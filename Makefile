@@ -91,13 +91,18 @@ clock-report: $(FINAL)
 	$(call run,$(ROUTED_STAGE)_clocks_typical,STAGE=$(ROUTED_STAGE) CORNER=typical SPEF=$(BUILD)/$(ROUTED_STAGE).spef $(OPENROAD) flow/scripts/report_clocks.tcl)
 	$(call run,$(ROUTED_STAGE)_clocks_fast,STAGE=$(ROUTED_STAGE) CORNER=fast SPEF=$(BUILD)/$(ROUTED_STAGE).spef $(OPENROAD) flow/scripts/report_clocks.tcl)
 
-routed-checks: $(GDS)
+# each routed check is a target of its own, so that make -k runs every one and names each that fails
+ROUTED_CHECKS := routed-floorplan routed-slices routed-scan routed-shift xcheck clock-report
+.PHONY: $(ROUTED_CHECKS)
+routed-checks: $(ROUTED_CHECKS)
+routed-floorplan: $(GDS)
 	$(OPENROAD_PYTHON) flow/scripts/check_floorplan.py $(FINAL)
+routed-slices: $(GDS)
 	$(MAKE) --no-print-directory check-slices STAGE=$(ROUTED_STAGE)
+routed-scan: $(GDS)
 	$(MAKE) --no-print-directory check-scan STAGE=$(ROUTED_STAGE)
+routed-shift: $(GDS)
 	$(MAKE) --no-print-directory scan-shift STAGE=$(ROUTED_STAGE)
-	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory clock-report
 
 # the routed area, and the outline at which it fills the frozen share of the core
 .PHONY: outline
@@ -105,5 +110,10 @@ outline: $(FINAL)
 	$(call run,6_outline,$(OPENROAD) flow/scripts/report_outline.tcl)
 	@tail -n 2 $(LOGS)/6_outline.log
 
-signoff: routed-checks
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS)
+# the sign-off run goes on when a project check fails, so that one run judges everything; make
+# signoff then fails, naming the checks that did
+signoff: $(GDS)
+	@status=0; \
+	$(MAKE) --no-print-directory -k routed-checks || { status=1; echo "make signoff: a project check failed (above)"; }; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) || status=1; \
+	exit $$status

@@ -8,7 +8,7 @@ YOSYS := yosys
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 COMMON := flow/settings.tcl flow/scripts/load.tcl flow/sdc/silverbell_eq_func.sdc
-PLACE_COMMON := $(COMMON) flow/place_settings.tcl flow/scripts/sram_nets.tcl
+PLACE_COMMON := $(COMMON) flow/place_settings.tcl flow/scripts/sram_nets.tcl flow/scripts/ties.tcl
 # the shift constraints are read only by the mode reports, which list them among their own inputs
 SHIFT_SDC := flow/sdc/silverbell_eq_shift.sdc
 SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
@@ -68,7 +68,7 @@ $(eval $(call stamp,global_place,$(PDN) $(PLACE_COMMON) flow/scripts/global_plac
 $(GLOBAL_PLACE): $(STAMPS)/global_place.sha
 	$(call run,3_1_global_place,$(OPENROAD) flow/scripts/global_place.tcl)
 
-$(eval $(call stamp,place,$(PLACE_INPUT) $(COMMON) flow/scripts/sram_nets.tcl flow/scripts/detail_place.tcl))
+$(eval $(call stamp,place,$(PLACE_INPUT) $(PLACE_COMMON) flow/scripts/detail_place.tcl))
 $(PLACE): $(STAMPS)/place.sha
 	$(call run,3_place,$(OPENROAD) flow/scripts/detail_place.tcl)
 	@grep -E "^worst slack|^Design area" $(LOGS)/3_place.log

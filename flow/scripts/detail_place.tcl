@@ -1,5 +1,7 @@
 source flow/scripts/load.tcl
+source flow/place_settings.tcl
 source flow/scripts/sram_nets.tcl
+source flow/scripts/ties.tcl
 read_db $::env(PLACE_INPUT)
 read_constraints $sdc_flow
 source $platform_dir/setRC.tcl
@@ -68,6 +70,7 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utili
 detailed_placement
 check_placement -verbose
 report_sram_crossings $build/reports/3_place_sram_crossings.rpt
+check_macro_ties $macro_halo $tie_margin $build/reports/3_place_macro_ties.rpt
 
 estimate_parasitics -placement
 require_clean_setup $build/reports/3_place_check_setup.rpt

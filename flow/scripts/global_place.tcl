@@ -1,6 +1,7 @@
 source flow/scripts/load.tcl
 source flow/place_settings.tcl
 source flow/scripts/sram_nets.tcl
+source flow/scripts/ties.tcl
 read_db $build/2_4_pdn.odb
 read_constraints $sdc_flow
 source $platform_dir/setRC.tcl
@@ -12,8 +13,11 @@ source flow/scripts/pins.tcl
 
 global_placement -density $place_density -timing_driven -routability_driven
 
-# legalized here, so that the floorplan check can hold every cell clear of the halos and the keep-out
+# each SRAM pin's tie cell beside its pin, then legalized, so that the floorplan check can hold every
+# cell clear of the halos and the keep-out
+place_macro_ties $macro_halo
 detailed_placement
+check_macro_ties $macro_halo $tie_margin $build/reports/3_1_macro_ties.rpt
 
 report_sram_crossings $build/reports/3_1_sram_crossings.rpt
 
