@@ -5,7 +5,14 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_macro_diameter 300
-set cts_buffer_distance 100
+# 200 um between buffers on the clock layers: at 100 the trunks were chains of up to 11 buffers with
+# one load each, and on run O's placement 200 took the mean insertion delay at slow from 2.83 to 2.38 ns,
+# with the same spread (0.62 ns), 73 fewer tree buffers and setup TNS -28.5 -> -20.6 ns before repair
+set cts_buffer_distance 200
+# the tree builder leaves long wires whose far loads see a slow edge (run O's tree at slow, 200 um:
+# 476 ps at two leaf buffers, whose registers came 0.38 ns late); after the tree, the loads of any
+# clock net over this slew at slow get a buffer of their own
+set clock_slew_repair_ps 150
 
 # setup read 0.6 to 1 ns worse on the global routes than after the tree (runs G2 and H2), and repair
 # on the global routes is slow, so the tree's repair leaves this much in hand

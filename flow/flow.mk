@@ -119,7 +119,7 @@ CTS := $(BUILD)/4_cts.odb
 .PHONY: cts
 cts: $(CTS)
 
-$(eval $(call stamp,cts,$(PLACE) $(CLOCK_COMMON) flow/scripts/cts.tcl))
+$(eval $(call stamp,cts,$(PLACE) $(CLOCK_COMMON) flow/scripts/clock_slew.tcl flow/scripts/cts.tcl))
 $(CTS): $(STAMPS)/cts.sha
 	$(call run,4_cts,$(OPENROAD) flow/scripts/cts.tcl)
 	@grep -E "^worst slack|^tns|^Design area" $(LOGS)/4_cts.log

@@ -1,6 +1,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/repair.tcl
 source flow/clock_settings.tcl
+source flow/scripts/clock_slew.tcl
 read_db $build/3_place.odb
 read_constraints $sdc_flow
 source $platform_dir/setRC.tcl
@@ -18,6 +19,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+estimate_parasitics -placement
+foreach round {1 2} {
+  if {[repair_clock_slew $clock_slew_repair_ps $cts_root_buffer] == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # the port budgets count from the tree's mean arrival, so the constraints are read again over it
 set ::clock_tree_built 1

@@ -6,6 +6,12 @@ read_db $::env(PLACE_INPUT)
 read_constraints $sdc_flow
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# the SRAM pins' tie cells stay where global placement put them, beside their pins: legalization after
+# the repairs below pushed 43 of them 40 to 90 um away from the channel's edge (run P, first attempt)
+foreach tie [macro_ties] {
+  [lindex $tie 0] setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 
 # port buffers
