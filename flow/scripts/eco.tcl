@@ -97,12 +97,16 @@ foreach corner {slow fast} {
 }
 
 # slew and capacitance first (run I2: 79 slew and 9 capacitance misses after routing), then setup
-repair_design -max_utilization $repair_max_utilization
+# with a margin, since two SRAM address pins missed the slew limit by 14% after run N's routed repair
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin \
+  -max_utilization $repair_max_utilization
 # on run N's routed database the setup repair stopped on a net whose global route reached one of its
-# two pins (RSZ-0074), and the paths it works on are the lanes' first stage, so a stop there leaves the
-# electrical and hold repairs to go on
-if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization \
-      -max_iterations $eco_max_iterations} message]} {
+# two pins (RSZ-0074), after the incremental route had failed to restore the guides of nets whose pins
+# the repair had swapped or cloned (GRT-0304). Without pin swaps and gate cloning the same repair on the
+# same database ran to its end (-1.00 -> -0.91 ns, 143 cells resized, 98 buffers). A stop is still
+# reported, and the electrical and hold repairs go on
+if {[catch {repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $eco_setup_margin \
+      -max_utilization $repair_max_utilization -max_iterations $eco_max_iterations} message]} {
   puts "eco: setup repair stopped: $message"
 }
 repair_hold_with_scan
@@ -112,7 +116,22 @@ repair_hold_with_scan
 unset_path_exceptions -hold -from [get_ports scan_in*]
 repair_hold_with_scan
 set_false_path -hold -from [get_ports scan_in*]
+
+# only new and resized cells move in legalization: run N's routed repair moved cells up to 159 um, and
+# each moved cell's nets are routed again
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # wires of every net on a changed cell are routed again
 set touched $rewired
