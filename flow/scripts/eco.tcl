@@ -132,6 +132,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# with its neighbours locked, legalization left one resized register over a buffer on run P (DPL-0005
+# after fill, DPL-0033), so a second pass with every cell free clears what the first could not
+detailed_placement
 
 # wires of every net on a changed cell are routed again
 set touched $rewired
