@@ -6,9 +6,9 @@ Silverbell-EQ is a flat hard block on IHP SG13G2 with its sample stream on the w
 decisions on the east edge and its configuration, clocks, resets and scan on the south edge. It runs
 on two asynchronous clocks, is powered through TopMetal1 straps that are also its supply pins, and
 leaves a 180 µm square at its north-east corner to the chip's process monitor and thermal sensor.
-The outline was frozen at 2,309.76 x 1,776.60 µm at RTL freeze. The figures below are those of run M,
-which still has the first full pass's die of 2,270.40 x 1,746.36 µm, and they are replaced by those
-of the release run when it is made.
+The outline was frozen at 2,309.76 x 1,776.60 µm at RTL freeze. The figures below are those of run P
+(``runs/closure_P.rst``), the first routed pass on the retimed RTL and the frozen outline, whose
+routed result the sign-off run of 5abfa63 judged; the block is not signed off (README).
 
 
 Clocks
@@ -39,7 +39,7 @@ insertion delay from the clock pin to the registers and SRAM clock pins is given
 models as a minimum and a maximum clock tree path. The sign-off run measures the mean arrival at the
 registers, which is also the reference of the port budgets below.
 
-.. list-table:: Clock insertion delay, run M
+.. list-table:: Clock insertion delay, run P
    :header-rows: 1
 
    * - Clock
@@ -48,27 +48,27 @@ registers, which is also the reference of the port budgets below.
      - Sign-off, mean arrival at the registers (ns)
    * - ``core_clk``
      - slow
-     - 2.479 to 3.171
+     - 1.978 to 2.828
      - 2.881
    * - ``core_clk``
      - typical
-     - 1.625 to 2.128
+     - 1.285 to 1.867
      - 1.867
    * - ``core_clk``
      - fast
-     - 1.148 to 1.524
+     - 0.901 to 1.306
      - 1.307
    * - ``fabric_clk``
      - slow
-     - 0.377 to 0.399
+     - 0.461 to 0.529
      - 0.423
    * - ``fabric_clk``
      - typical
-     - 0.246 to 0.266
+     - 0.302 to 0.356
      - 0.273
    * - ``fabric_clk``
      - fast
-     - 0.174 to 0.188
+     - 0.215 to 0.254
      - 0.191
 
 The model figures carry no derate and cover the rising and the falling edge. The sign-off figures
@@ -187,7 +187,7 @@ signal pin is a 0.20 x 0.72 µm rectangle that touches the edge, on Metal3 on th
 and on Metal2 on the south edge. The block's tracks on Metal1 to Metal5 run every 0.48 µm in x and
 every 0.42 µm in y from its origin, and its pin centres lie on them. Placed at an origin on a
 multiple of 0.48 µm in x and 0.42 µm in y, the block puts its pins on a top level with the same
-tracks. The north edge has no pin. The tables below are generated from run M's abstract.
+tracks. The north edge has no pin. The tables below are generated from run P's abstract.
 
 .. include:: generated/pins.rst
 
@@ -208,8 +208,8 @@ inputs. The 25 unread inputs have no gate behind them.
 Keep-out
 ========
 
-The 180 µm square at the north-east corner of the block (x from 2,090.40 to 2,270.40 µm and y from
-1,566.36 to 1,746.36 µm in run M, 180 µm from the east and north edges in every run) belongs to the
+The 180 µm square at the north-east corner of the block (x from 2,129.76 to 2,309.76 µm and y from
+1,596.60 to 1,776.60 µm, 180 µm from the east and north edges in every run) belongs to the
 chip's process monitor and thermal sensor. The block has no cell, pin, strap or routing there on any
 layer. In the abstract the obstructions of every layer stop at its edge, and the block's outline
 without the square is also given as two overlap rectangles (layer OVERLAP), from which a placer that

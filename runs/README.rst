@@ -221,6 +221,47 @@ tree with placement parasitics, and H has global-route parasitics.
      - not run
      - 1,441,778
      - README, RTL freeze
+   * - P
+     - 346aa9f, clean clone, build folder started empty on daaae11
+     - detailed placement
+     - -0.06
+     - -0.74
+     - 0.09
+     - not run
+     - not run
+     - 1,335,788 after placement
+     - closure_P
+   * - P
+     - 346aa9f
+     - clock tree, slew repair and repair
+     - -0.07
+     - -0.12
+     - 0.10
+     - not run
+     - not run
+     - 1,435,229
+     - closure_P
+   * - P
+     - 346aa9f
+     - global route with setup repair
+     - -0.18
+     - -1.80
+     - 0.10
+     - none
+     - not run
+     - 1,445,835
+     - closure_P
+   * - P
+     - 346aa9f (route), 9458dd0 (routed repair)
+     - detailed route and antenna round; routed repair; GDS; partial sign-off run (slack, electrical,
+       antenna, clocks) started on 9458dd0
+     - -0.335 (sign-off)
+     - -1.01 (sign-off)
+     - 0.046 (shift, fast)
+     - none
+     - 0 after the first pass and after the routed repair
+     - 1,449,577 routed, fill cells aside
+     - closure_P, paths_P
 
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
 design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).

@@ -8,7 +8,7 @@ Python reference model in `model/`.
 
 ![Routed block](runs/route.png)
 
-The picture is the routed design of run N (`runs/closure_N.rst`), the first pass on the frozen
+The picture is the routed design of run P (`runs/closure_P.rst`), after its routed repair, on the frozen
 outline: the input pair on the west edge with its 240 um channel, the survivor SRAM column on the
 east edge under the north-east keep-out, lanes, state bank, estimator and front end between them,
 and TopMetal1 supply straps across the whole block.
