@@ -49,27 +49,27 @@ registers, which is also the reference of the port budgets below.
    * - ``core_clk``
      - slow
      - 1.978 to 2.828
-     - 2.881
+     - 2.492
    * - ``core_clk``
      - typical
      - 1.285 to 1.867
-     - 1.867
+     - 1.603
    * - ``core_clk``
      - fast
      - 0.901 to 1.306
-     - 1.307
+     - 1.109
    * - ``fabric_clk``
      - slow
      - 0.461 to 0.529
-     - 0.423
+     - 0.529
    * - ``fabric_clk``
      - typical
      - 0.302 to 0.356
-     - 0.273
+     - 0.342
    * - ``fabric_clk``
      - fast
      - 0.215 to 0.254
-     - 0.191
+     - 0.240
 
 The model figures carry no derate and cover the rising and the falling edge. The sign-off figures
 include its 5% derate, taken midway between early and late.
@@ -238,10 +238,10 @@ more than 50 µm must be at least 5 µm apart (the kit's TM2.bR), in power strap
 block checks nothing on TopMetal2, because it has nothing there.
 
 The static drop limit is 3% of the supply on each rail, and the block's drop and the top level's
-drop to the block's pins add. From ideal supplies on its TopMetal1 pins, run M's sign-off found
-0.33% (3.9 mV) on ``VDD`` and 2.57% (30.8 mV) on ``VSS`` at the workload's power of 84.97 mW at the
+drop to the block's pins add. From ideal supplies on its TopMetal1 pins, run P's sign-off found
+0.33% (4.0 mV) on ``VDD`` and 0.36% (4.3 mV) on ``VSS`` at the workload's power of 88.09 mW at the
 typical corner. These figures rest on typical power alone and are estimates. They leave the top
-level 2.67% on ``VDD`` and 0.43% (5.2 mV) on ``VSS`` at the block's pins.
+level 2.67% (32.0 mV) on ``VDD`` and 2.64% (31.7 mV) on ``VSS`` at the block's pins.
 
 
 Layout
@@ -278,7 +278,7 @@ Scan
    * - ``scan_out[7:0]``
      - Chain outputs
 
-.. list-table:: Scan chains, run M
+.. list-table:: Scan chains, run P
    :header-rows: 1
 
    * - Chain
@@ -286,13 +286,13 @@ Scan
      - Length
    * - 0 to 6
      - Core-domain flops
-     - 845 flops each
+     - 861 flops each
    * - 7
-     - 88 fabric-domain flops, the lockup latch, then 756 core-domain flops
-     - 844 flops and the latch
+     - The fabric-domain flops, the lockup latch, then core-domain flops
+     - 860 flops and the latch
 
 Every flop of the block is on a chain. The chains are shifted with ``scan_mode`` and ``scan_en``
-at 1 and both clocks at 40 ns, so one load or unload takes 845 cycles (33.8 µs). The shift budgets
+at 1 and both clocks at 40 ns, so one load or unload takes 861 cycles (34.4 µs). The shift budgets
 are in the port timing table. ``scan_in[7]`` is timed against ``fabric_clk`` and every other scan
 port against ``core_clk``. The block's constraints time func and shift only, and capture with
 ``scan_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own.
@@ -342,14 +342,14 @@ database is checked under that name. Without make, the same check is
 prints one line for each group of registers with its count and largest distance, then a summary
 such as::
 
-    slices: 2602 registers, largest distance 0.00 um, limit 7.56 um (two rows)
+    slices: 2746 registers, largest distance 0.00 um, limit 7.56 um (two rows)
     slice check passed
 
 and writes every register's distance to ``reports/STAGE_slices.txt``. It fails, with a line for each
 of up to 20 faults, when a sliced register lies more than two rows (7.56 µm) from its site, is not
 placed, or is missing, which means that placement or an ECO moved, removed or renamed a register that
-the timing of the lanes and the SRAM read paths depends on. Run M's routed database passes with all
-2,602 registers at their sites.
+the timing of the lanes and the SRAM read paths depends on. Run P's routed repair passes with all
+2,746 registers at their sites.
 
 
 Hand-off views
@@ -399,7 +399,7 @@ and sets no hold requirement on them. ``scan_en`` and ``scan_mode`` have no arcs
 them at 0, and neither have the unread inputs and the tied outputs. ``VDD`` and ``VSS`` appear in
 the models as pins without arcs.
 
-.. list-table:: What was run on each view, run M
+.. list-table:: What was run on each view
    :header-rows: 1
    :widths: 16 48 36
 
@@ -407,39 +407,39 @@ the models as pins without arcs.
      - Run
      - Not run
    * - Abstract
-     - The views check: outline, every port as a pin on its edge and layer, ``VDD`` and ``VSS`` on
-       TopMetal1 alone, antenna figures, obstructions covering every layer from Metal1 to TopMetal1
-       but the keep-out and the pins' clearance, nothing above, the overlap outline. A trial top
-       level in OpenROAD with a 120 µm macro in the keep-out: check_placement is clean, a TopMetal2
-       grid joins all 19 straps (264 vias), and routes to pins on the west, south and east edges and
-       to the macro end with no violation.
+     - The views check on run P: outline, every port as a pin on its edge and layer, ``VDD`` and
+       ``VSS`` on TopMetal1 alone, antenna figures, obstructions covering every layer from Metal1 to
+       TopMetal1 but the keep-out and the pins' clearance, nothing above, the overlap outline, and the
+       pin table above against the abstract. A trial top level in OpenROAD with a 120 µm macro in the
+       keep-out: check_placement is clean, a TopMetal2 grid joins all 19 straps (274 vias in run P),
+       and 8 routes to pins on the west, south and east edges and to the macro end with no violation.
      - Any other vendor's reader. A standard cell in the keep-out fails OpenROAD's placement check,
        as described above.
    * - Models
-     - The views check: every port with its direction, pin capacitance, arcs against the port's
-       clock, both clocks' insertion delay, fast below slow. Against the timer on the block at the
-       slow corner, ``s_axis_tvalid`` setup 0.998 ns and hold 1.547 ns agree to the picosecond, and
-       ``m_axis_tvalid`` clock-to-output is 5.020 ns in the model and 5.030 ns in the timer.
+     - The views check on run P: every port with its direction, pin capacitance, arcs against the
+       port's clock, both clocks' insertion delay, fast below slow (at 59 outputs). Once, on run M's
+       models, against the timer on the block at the slow corner: ``s_axis_tvalid`` setup 0.998 ns
+       and hold 1.547 ns agreed to the picosecond, and ``m_axis_tvalid`` clock-to-output was 5.020 ns
+       in the model and 5.030 ns in the timer; that comparison was not repeated on run P.
      - No arc-by-arc comparison with flat timing, and no power or noise figures.
    * - Constraints
-     - Every budget, driver, load, period and uncertainty compared with the locked limits, every
-       budget against a reference register, the models' constraints equal to func less the clock
-       drivers and derates, and a plain OpenSTA session that reads each file with nothing sourced
-       and finds check_setup clean.
+     - The views check on run P: every budget, driver, load, period and uncertainty compared with the
+       locked limits (165 port budgets in func, 16 in shift), every budget against a reference
+       register, the models' constraints equal to func less the clock drivers and derates, and a plain
+       OpenSTA session that reads each file with nothing sourced and finds check_setup clean.
      - The sign-off's own constraint checks run on the project's constraint files, not on these.
    * - Netlist
      - Its ports against the models and the abstract. The sign-off's gate-level bench, equivalence
        and structure checks run on a netlist that it writes from the same database.
      - Nothing further on the copy in the views.
    * - Parasitics
-     - Each corner's file is the extraction with its capacitance scale. The typical file was
-       compared once with the sign-off's typical extraction and differs only in its date.
+     - Each corner's file is the extraction with its capacitance scale. On run M, the typical file
+       was compared once with the sign-off's typical extraction and differed only in its date.
      - No extraction with the kit's own corner rules.
    * - Layout
-     - Sign-off DRC and LVS pass, with the SRAMs as black boxes, so these results rest on the kit's
-       SRAM abstracts.
-     - Density and the antenna deck. The antenna check on the routed database lists 68 nets over
-       the ratio in run M.
+     - Run P's sign-off run: routing, antennas and LVS pass, and DRC passes on 590 KLayout rules, with the SRAMs as black boxes,
+       so these results rest on the kit's SRAM abstracts.
+     - Density and the kit's extra rules.
 
 Every check of ``make views`` fails its run when a view is wrong, and each was seen to fail on a
 copy of run M's views with one fault planted, such as an obstruction in the keep-out, a layer left
@@ -447,4 +447,5 @@ open, a pin on the wrong layer, a missing gate area, a fast model copied from th
 without capacitance, a budget of 2.5 ns in place of 3.0 ns, a port delay without its reference
 register, a sourced file of the sign-off installation, a clock driver left in the models'
 constraints, a wrong capacitance scale, a keep-out closed to the trial's router and a supply pin on
-the wrong layer.
+the wrong layer. On run P's views it failed on the committed pin table, which was still run M's,
+until the table was generated again.

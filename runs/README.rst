@@ -262,6 +262,16 @@ tree with placement parasitics, and H has global-route parasitics.
      - 0 after the first pass and after the routed repair
      - 1,449,577 routed, fill cells aside
      - closure_P, paths_P
+   * - P
+     - 9458dd0 (routed repair), sign-off runs started on 5abfa63
+     - whole sign-off run (--record) and release run on the routed repair's GDS
+     - -0.335 (sign-off)
+     - -1.01 (sign-off)
+     - 0.046 (shift, fast)
+     - none
+     - 0; DRC and LVS pass
+     - 1,449,577
+     - closure_P, paths_P, signoff.csv
 
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
 design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).

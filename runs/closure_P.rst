@@ -201,3 +201,27 @@ floorplan. The synthesized netlist, the clock tree and every later database are 
 sign-off reads only the netlist, the finished database and the GDS. The routed checks that make
 signoff runs were therefore started by hand with the same commands on run P's routed repair, and
 the whole sign-off run and the release run were started on 5abfa63 with ``signoff run``.
+
+Sign-off
+--------
+
+The whole sign-off run (``signoff run signoff/silverbell_eq.toml -D build=build/flow -j 8
+--record``, started on 5abfa63 in the clone, figures in ``runs/signoff.csv``) gave SIGNOFF OPEN: 26
+groups pass, among them routing, DRC (590 rules, the SRAMs as black boxes, density not checked),
+LVS, antennas, clocks, IR drop (VDD 0.33%, VSS 0.36%), power (88.09 mW at typical on the
+workload), gate-level simulation, equivalence and the bench; slack (setup at slow -0.335 ns on 6
+endpoints), electrical (2 SRAM address pins at 0.79 ns against 0.595 ns) and the control mutants
+(13 of 20) are open, each on the pending list. The release run (``--release --out``, started at the
+same time on the same commit) gave SIGNOFF FAIL: an open item fails there, and its ``record`` group
+compared the figures with those recorded for run N, since the recording run had not yet ended
+(setup -0.335 against -1.3515 ns, 91,235 against 87,590 synthesized cells, wire length and excepted
+endpoints). The release bars have not been met.
+
+The routed checks, started by hand on the routed repair (``5_3_eco``): floorplan check, slice check
+(2,746 registers at 0.00 µm), scan check (8 chains of 860 to 861 flops, one lockup latch), the scan
+shift simulation, the four-state reset check and the views check pass. The clock report fails: the
+spread of ``core_clk`` at its registers is 0.732 ns at slow, 0.478 ns at typical and 0.348 ns at
+fast against 0.30, 0.19 and 0.13 ns, and 6 tree pins at slow (23 at typical, 54 at fast), all
+inputs of leaf buffers, exceed its slew limits, the worst 261.6 ps at slow at
+``clkbuf_leaf_0_core_clk/A``. The sign-off's own clock check judges the register clock pins (92.7
+ps at typical, limit 150) and passes.

@@ -13,52 +13,56 @@ outline: the input pair on the west edge with its 240 um channel, the survivor S
 east edge under the north-east keep-out, lanes, state bank, estimator and front end between them,
 and TopMetal1 supply straps across the whole block.
 
-**The block is not signed off, and release 1.0 has not been made.** Run N rebuilt the frozen RTL
-from synthesis on the frozen outline and was routed to a GDS, on which a whole `signoff run
---record` was made (started on commit a0ee59a, figures in `runs/signoff.csv`), whose verdict was FAIL: 21 groups
-passed, and routing, DRC, LVS, slack and clocks failed on items that the pending list it read did
-not yet hold (they are listed now). Setup at the slow
-corner misses by 1.35 ns in the lanes' first stage, which only an RTL change can shorten, and the
-routed repair that clears the last hold, electrical, clock-slew and antenna misses did not complete
-on run N (see "Open"). Every miss stands in `signoff/pending` with its figure and cause.
+**The block is not signed off, and release 1.0 has not been made.** Run P rebuilt the retimed RTL
+from synthesis on the frozen outline with `make signoff` in a clean clone (started on daaae11, with
+the stages after global placement on 346aa9f and the routed repair on 9458dd0), and a whole
+`signoff run --record` on its routed repair was started on 5abfa63 (figures in `runs/signoff.csv`):
+verdict SIGNOFF OPEN: 26 groups pass, and slack, electrical and mutants are open. Setup at the slow corner misses by 0.335 ns on 6 endpoints in the lanes' first
+stage, 2 SRAM address pins miss their slew limit, and the control-logic mutants stay at 13 of 20;
+each stands in `signoff/pending` with its figure and cause. Everything else that sign-off judges
+passes, routing, DRC and LVS among it. `signoff run --release` on the same result, started at the same time on 5abfa63: SIGNOFF FAIL, on the three open groups and on `record`, which compared its figures with the recorded ones of run N, since the run that records run P's had not ended.
 
 ## Targets against results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | -1.352 ns, 199 endpoints, -56.37 ns in all, every one in the lanes' first stage (run M: -9.362 ns, 659 endpoints). Stage by stage: -0.56 ns placed, -0.60 ns after the tree, -1.30 ns after repair on the global routes | run N, whole sign-off run, a0ee59a; stages in `runs/closure_N.rst` |
-| Core clock, typical corner | setup met | met (run M: -1.923 ns) | run N |
-| Recovery, slow corner | met | met (run M: -3.156 ns) | run N |
-| Hold, every corner, both modes | met | func met; shift misses by 5 to 53 ps on `scan_in[3]`, whose hold is repaired only in the routed repair | run N |
-| Clock trees | slew at most 150 ps at typical; spread of `core_clk` at its registers at most 0.30 ns at slow | 2 of 6,760 pins over 150 ps at typical (223.1 ps, survivor read registers on a trunk net); spread 0.555 ns at slow, mean insertion 2.916 ns (`make clock-report` on the extracted SPEF) | run N |
-| Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | `make bench`, run N's sign-off run |
+| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | -0.335 ns, 6 endpoints, -1.01 ns in all, lane 0's tap registers into lane 1's first stage (run N: -1.352 ns, 199 endpoints). Stage by stage on the flow's estimates: -0.06 ns placed, -0.07 ns after the tree, -0.18 ns after repair on the global routes, -0.057 ns after the routed repair | run P, whole sign-off run on 5abfa63; stages in `runs/closure_P.rst` |
+| Core clock, typical corner | setup met | met, 1.587 ns | run P |
+| Recovery, slow corner | met | met, 1.180 ns | run P |
+| Hold, every corner, both modes | met | met; worst 0.046 ns (shift, fast) | run P |
+| Clock trees | slew at most 150 ps at typical at the clock pins; spread of `core_clk` at its registers at most 0.30 ns at slow | sign-off's clock check passes; the project's clock report fails: spread 0.732 ns at slow (0.478 typical, 0.348 fast), mean insertion 2.553 ns at slow, and 6 tree pins (buffer inputs) over 210 ps at slow, worst 261.6 ps (`runs/closure_P.rst`) | run P, clock report on the routed repair's SPEF |
+| Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | run P's sign-off run |
 | Cycles per trellis step, `LANES` = 2 | at most 16 | 16 (`FIGURE symbol_cycles`) | same |
 | Estimator latency | within 650 cycles | 396 cycles (unit bench) | e33e02a |
-| Cells | about 32,000 (estimate) | 82,343 logic cells and 5,247 buffers and ties after synthesis; `LANES` = 2 is the nearest | 791ca29, unchanged in run N |
-| Outline 1.3:1 at 53% | frozen at RTL freeze | die 2,309.76 x 1,776.60 um, 53.6% of the core filled by routed cells and macros | run N, `check_floorplan.py` |
-| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the routed database | run N |
-| Scan | eight chains, balanced within 2% | 8 chains of 844 to 845 flops (0.12%), chain 7 through a lockup latch; the shift simulation passes every chain on the routed netlist | run N |
-| Bit slices | no sliced register more than two rows from its site | 2,602 registers, largest distance 0.00 um | run N, routed |
-| Bench on RTL | all runs pass | 11 of 11 | run N's sign-off run |
-| Coverage | 90% lines and branches | 99.3% lines, 99.3% branches | run N's sign-off run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, control 13 of 20 (`runs/mutants.rst`); `make gates` catches one more outside the sign-off count | 7bc4902 |
-| No control output unknown after reset | four-state simulation | passes (`make xcheck`) | run N |
-| Structure, crossings, equivalence, gate-level bench, power | pass | pass | run N's sign-off run |
-| Detailed route | no violation | 15 TopMetal1 shorts over survivor SRAM margin bank 1 after the antenna round; 8 after the first pass (run I2: 386) | run N |
-| Antennas | clean | 3 nets over the ratio (run M: 68) | run N |
-| Electrical | Liberty and SDC limits | 7 slew and 2 capacitance misses at slow (run M: 106 and 36) | run N |
-| Static IR drop | 3% per rail | VDD 0.27%, VSS 0.51% (run M: VDD 0.33%, VSS 2.57%, from a rail fed from one end) | run N |
-| LVS | clean | 6 shorts, the TopMetal1 shorts of the route (the kit's SRAMs as black boxes) | run N |
-| DRC | clean | 1 TM1.b spacing violation among the same TopMetal1 shorts (the kit's SRAMs as black boxes; density not checked by the run) | run N |
-| Power, typical, bench workload | reported | 87.68 mW | run N |
+| Cells | about 32,000 (estimate) | 86,043 logic cells and 5,192 buffers and ties after synthesis of the retimed RTL; `LANES` = 2 is the nearest | run P |
+| Outline 1.3:1 at 53% | frozen at RTL freeze | die 2,309.76 x 1,776.60 um; 54% of the core filled by routed cells and macros | run P, `check_floorplan.py` |
+| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the routed database | run P |
+| Scan | eight chains, balanced within 2% | 8 chains of 860 to 861 flops (0.12%), chain 7 through a lockup latch; the shift simulation passes every chain on the routed netlist | run P |
+| Bit slices | no sliced register more than two rows from its site | 2,746 registers, largest distance 0.00 um | run P, routed repair |
+| Tie cells of SRAM pins | beside their pins | 1,648, the farthest 37.68 um from its pin (check fails beyond the halo and 20 um) | run P, detailed placement |
+| Bench on RTL | all runs pass | 15 of 15 items | run P's sign-off run |
+| Coverage | 90% lines and branches | 99.34% lines, 99.30% branches | run P's sign-off run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, control 13 of 20 (`runs/mutants.rst`); `make gates` catches one more outside the sign-off count | run P's sign-off run |
+| No control output unknown after reset | four-state simulation | passes (`make xcheck`) | run P |
+| Structure, crossings, equivalence, gate-level bench, power grid, macros | pass | pass | run P's sign-off run |
+| Detailed route | no violation | none after the first pass, after the antenna round and after the routed repair (run N: 15 TopMetal1 shorts) | run P |
+| Antennas | clean | clean (run N: 3 nets) | run P |
+| Electrical | Liberty and SDC limits | 2 SRAM address pins at 0.79 ns against 0.595 ns at slow (run N: 7 slew and 2 capacitance) | run P |
+| Static IR drop | 3% per rail | VDD 0.33% (4.0 mV), VSS 0.36% (4.3 mV) (run N: 0.27% and 0.51%) | run P |
+| LVS | clean | clean (the kit's SRAMs as black boxes) | run P |
+| DRC | clean | clean, 590 KLayout rules (the kit's SRAMs as black boxes; density and the kit's extra rules not run) | run P |
+| Power, typical, bench workload | reported | 88.09 mW (clock 37.96 mW) | run P |
 
-Run N is `make place`, `make global-route` and `make route` in one build folder on commits
-5403d47 (placement and clock tree) and 87dfdb5 (global and detailed route), then `make gds
-FINAL_INPUT=build/flow-n/5_route.odb`, `make routed-checks` and the whole sign-off run. The flow
-scripts did not change between 87dfdb5 and a0ee59a. Figures on placement and global-route
-parasitics are estimates. The record of the pass, with the causes found and the figures before and
-after each fix, is `runs/closure_N.rst`; the worst paths of each mode and corner are in
-`runs/paths_N.rst`.
+Run P is `make signoff THREADS=12` in a clean clone of main with an empty build folder. It stopped
+once on the new tie check at detailed placement (daaae11) and was started again at 346aa9f, where
+the stages run again only when their inputs' content changes; the routed repair's script changed on
+2266f7a, d1dd289 and 9458dd0 before it ran, and it ran on 9458dd0. `make signoff` then failed in
+its views check on the stale pin table, which was generated again (5abfa63). A `make pin-table`
+given the release folder by another path rebuilt its stages from the floorplan to detailed
+placement at four threads before it was stopped, so the routed checks and the whole sign-off run
+were started by hand on run P's routed repair, which those stages did not touch
+(`runs/closure_P.rst`). Figures on placement and global-route parasitics are estimates. The worst
+paths of each mode and corner are in `runs/paths_P.rst`.
 
 ## Closed and open
 
@@ -66,8 +70,10 @@ Closed: the specification (`doc/`, with the clock-tree plan, its skew target and
 rule), the reference model and its tests, the RTL at full size, the top-level bench (bit-exact on
 all eleven runs), the unit benches, the four-state reset check, the clock gating check, constraints
 for `func` and `shift`, the crossings listed for sign-off, the flow from synthesis to GDS on the
-frozen outline with its floorplan, scan, slice, power-grid and clock checks, and the hand-off views
-(`make views`, `doc/integration.rst`), tried on run M.
+frozen outline with its floorplan, scan, slice, tie-cell, power-grid and clock checks, and the
+hand-off views (`make views`, `doc/integration.rst`), built from run P's routed repair, whose check
+passes. Closed by run P: routing, DRC and LVS (the TopMetal1 shorts at misplaced tie cells are gone),
+hold in both modes, antennas, clock-pin slew, typical setup and recovery.
 
 ### RTL freeze and outline
 
@@ -87,35 +93,39 @@ benches pass, an old-against-new lane comparison matched over 12 million random 
 saturation logic was checked exhaustively over every 19-bit input. Mutants stay at 28 of 30 and 13
 of 20. Synthesis grows by 2.5% (91,243 cells). In run O (`make place` and `make cts` on the retimed
 RTL with run N's scripts), setup after the tree went from -0.60 ns (TNS -18.73 ns) to -0.13 ns (TNS
--0.38 ns), with every placement check passing; it has not been routed. Run N's figures above are
-from the RTL before this change.
+-0.38 ns), with every placement check passing. Run P routed it (figures above).
 
 ### Open
 
-- Setup at slow, -1.352 ns in the lanes' first stage on run N. The retimed lanes (7576f55) read
-  -0.13 ns after the tree in run O and still need a routed pass.
+- Setup at slow: -0.335 ns on 6 endpoints in run P, from lane 0's tap registers through weak
+  drivers (an `sg13g2_inv_1` into 0.16 pF, `sg13g2_o21ai_1` and `sg13g2_xnor2_1` stages at 0.6 to
+  0.95 ns each) into lane 1's first stage, launched about 0.2 ns after its capture. Three passes
+  missed it with different fixes: run M (-9.362 ns, placement), run N (-1.352 ns, unretimed lanes)
+  and run P (-0.335 ns, retimed lanes, routed repair without the moves that stopped it, and a 0.40
+  ns margin that it could not reach). Upsizing the slow drivers on the routed database gained 30 ps
+  more and was not kept. The sign-off's slow corner reads about 0.3 ns worse than the flow's
+  nominal extraction, so the repairs before routing need that margin too.
+- Electrical: 2 SRAM address pins (the survivor banks' shared address bit 3) at 0.79 ns against
+  their 0.595 ns limit at slow: one `sg13g2_buf_1` drives both SRAMs across 370 um, and the routed
+  repair's antenna round added five diodes after its electrical repair. Run N missed the same kind
+  of net (bit 5).
+- Clock tree: the spread of `core_clk` at slow is 0.732 ns against the 0.30 ns target, and 6 buffer
+  inputs of the tree see up to 261.6 ps at slow after routing (the project's clock report; the
+  sign-off's clock check, which judges the clock pins, passes). Three attempts: the stock tree (run
+  M, 0.532 ns), level balance, which this tree builder ignores (run N, 0.555 ns), and a tree with
+  200 um between buffers and a slew repair after it (run P), besides two leaf-balance tries that
+  widened the spread (`runs/closure_P.rst`).
+- Nets across the input pair: 212 after detailed placement in run P (run N 336), where none is
+  planned; the placer's fences could not hold the front end and estimator on one side
+  (`runs/closure_N.rst`).
+- Control-logic mutants: 13 of 20 against a bar of 14 (`runs/mutants.rst`).
+- Release 1.0: its bar is a clean-checkout `make signoff` at one commit recorded in `runs/`. Run P's
+  `make signoff` ran from a clean clone but was restarted at later commits, and its last steps were
+  started by hand (above); `signoff run --release` on run P's result gave SIGNOFF FAIL on the open
+  items and on the figures recorded before run P's.
 - The trellis unit bench compares survivor words only, so a one-LSB error in a saturated residual
   can pass it (one of five planted faults did); the lane comparison and the exhaustive saturation
   check that found it are not committed.
-- The routed repair (`make eco`) stopped on run N's routed database in its setup step (RSZ-0074,
-  a net whose global route reaches one of its two pins), as a second round on run M had. With that
-  step allowed to stop, it ran to its end: a partial sign-off run on its GDS found hold, antennas
-  and clock slew met, 2 slew and 1 capacitance misses left, and setup at -1.505 ns
-  (`runs/closure_N.rst`). Routing, DRC and LVS were not run on it, and its router left 18
-  violations, so the whole sign-off run above stays the record.
-- Routing and LVS: 6 TopMetal1 shorts across survivor SRAM margin bank 1, each with a tie-high net
-  to one of the SRAM's bit-mask pins from a tie cell that the placer put on the far side of the
-  SRAM. Tie cells must be placed beside their SRAM pins.
-- Clock tree: the spread of `core_clk` (0.555 ns at slow) misses the 0.30 ns target. The tree
-  builder of this OpenROAD ignores level balance (CTS-0132) and balances the gated trees against
-  the ungated one with delay buffers only coarsely; the estimator tree's leaf buffers see up to
-  289 ps of slew at slow.
-- Nets across the input pair: 336 after placement, mostly front-end and estimator logic that the
-  placer put on both sides of the pair, where none is planned. The placer's fences could not hold
-  the logic (GPL-0305, `runs/closure_N.rst`).
-- Control-logic mutants: 13 of 20 against a bar of 14 (`runs/mutants.rst`).
-- Release 1.0 needs a clean-checkout `make signoff` at one commit and `signoff run --release` on it;
-  neither has been run.
 - The architecture asks that every input be read. `ahb_hwdata[31:8]` and `ahb_htrans[0]` are not,
   because no register has a field above bit 7 and a zero-wait-state slave treats SEQ like NONSEQ;
   they are listed with that reason for the structure check.
