@@ -145,8 +145,8 @@ It runs the model's tests, checks the generated cases and tables, the unit bench
 reset check, the clock gating rule, `signoff` on the lock, design and bench, mutants and coverage, the flow through chain
 stitching with the floorplan and scan checks, and `signoff --early` on the stitched database. The
 checks run side by side, each with its log in `build/checks/`. A trial on a clean clone of
-7c9e0ec with an empty HOME passed in 15 min 15 s (39 min when the checks ran one after another);
-global placement is most of it.
+f0992ed with an empty HOME passed in 14 min 52 s (39 min when the checks ran one after another, at
+7c9e0ec); global placement, with its tie-cell check, is most of it.
 
 Other targets: `make place` (through detailed placement with reports, picture and checks),
 `make cts`, `make global-route`, `make route` (the router's first pass), `make eco` (timing,
