@@ -29,6 +29,11 @@ channels of input SRAM A and survivor banks margin 1 and prediction 0. The ties 
 ``FIRM`` from the start of detailed placement, and on run P's second attempt the farthest stands
 37.68 µm from its pin at detailed placement.
 
+The check's stop on the first attempt (daaae11)::
+
+    macro ties: 1648, farthest 90.36 um from its pin, 43 beyond 40.0 um
+    Error: detail_place.tcl, 73 macro ties: 1648 found, 43 beyond the limit (see build/flow/reports/3_place_macro_ties.rpt)
+
 Clock tree
 ----------
 
@@ -99,11 +104,20 @@ On run N's routed database the routed repair's setup step stopped with RSZ-0074 
 route reached one of its two pins), after the incremental route had failed to restore the guides of
 nets whose pins the repair had changed (GRT-0304, on pins of swapped inputs and of a new buffer).
 A full global route ahead of the incremental one, to renew every guide, left the same warnings and
-the same stop. Without pin swaps and gate cloning the same repair on the same database ran to its
+the same stop. The lines on run N's database::
+
+    [WARNING GRT-0304] Fail to restore routing segments from guides for net _050089_. The following pins are not covered: _126808_/A2 .
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_126806_/Y' and net '_050089_' at grid (752400, 1573200): found route to 1 pins, expected 2
+
+Without pin swaps and gate cloning the same repair on the same database ran to its
 end: -1.00 to -0.91 ns, 143 cells resized and 98 buffers. The repair now also keeps a 20% slew and
 capacitance margin, since two SRAM address pins missed the slew limit by 14% after run N's routed
 repair, and only new and resized cells move in its legalization (274 cells, where every cell of
-the design was free to move before).
+the design was free to move before). On run P, the locked legalization left one resized register over
+a buffer, found only after fill (9458dd0 adds a second, free pass)::
+
+    u_trellis.gen_lane\[0\].u_lane.stage1_residual_re\[5\]$_DFF_PN0_ (sg13g2_sdfrbpq_2) overlaps place32716 (sg13g2_buf_1)
+    [ERROR DPL-0033] detailed placement checks failed.
 
 A further try, not kept for run P, gave each driver with an edge over 0.5 ns on a path within 0.5
 ns of failing at slow the next drive strength of its own function before the setup repair. On run
@@ -205,6 +219,12 @@ the whole sign-off run and the release run were started on 5abfa63 with ``signof
 Sign-off
 --------
 
+The verdicts::
+
+    SIGNOFF OPEN silverbell_eq (not signed off): 26 passed; open: mutants, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL silverbell_eq (not signed off): 26 passed; failed: mutants, slack, electrical, record; not applicable: frozen, rebuilt, levels, faults
+    fail setup/func/slow_1p08V_125C: -0.33549 ns (at least 0), u_trellis.gen_lane[0].u_lane.tap_re[62]$_DFFE_PN0P_/Q to u_trellis.gen_lane[1].u_lane.stage1_residual_im[33]$_DFF_PN0_/D; 6 of 14241 endpoints miss, by 1.01 ns in all
+
 The whole sign-off run (``signoff run signoff/silverbell_eq.toml -D build=build/flow -j 8
 --record``, started on 5abfa63 in the clone, figures in ``runs/signoff.csv``) gave SIGNOFF OPEN: 26
 groups pass, among them routing, DRC (590 rules, the SRAMs as black boxes, density not checked),
@@ -225,3 +245,8 @@ fast against 0.30, 0.19 and 0.13 ns, and 6 tree pins at slow (23 at typical, 54 
 inputs of leaf buffers, exceed its slew limits, the worst 261.6 ps at slow at
 ``clkbuf_leaf_0_core_clk/A``. The sign-off's own clock check judges the register clock pins (92.7
 ps at typical, limit 150) and passes.
+
+Not checked: DRC density and the kit's extra rules (the sign-off run left them out), the SRAMs'
+insides (black boxes in DRC and LVS), the stricter antenna deck, and glitch power (activity from a
+run without cell delays). The 297 of 23,310 equivalence points that rest on random cycles are not
+proved.

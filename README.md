@@ -53,7 +53,9 @@ passes, routing, DRC and LVS among it. `signoff run --release` on the same resul
 | DRC | clean | clean, 590 KLayout rules (the kit's SRAMs as black boxes; density and the kit's extra rules not run) | run P |
 | Power, typical, bench workload | reported | 88.09 mW (clock 37.96 mW) | run P |
 
-Run P is `make signoff THREADS=12` in a clean clone of main with an empty build folder. It stopped
+Every figure marked run P comes from the run described here: the flow stages on 346aa9f (routed
+repair 9458dd0) and the whole sign-off run started on 5abfa63; older figures name their own run and
+commit. Run P is `make signoff THREADS=12` in a clean clone of main with an empty build folder. It stopped
 once on the new tie check at detailed placement (daaae11) and was started again at 346aa9f, where
 the stages run again only when their inputs' content changes; the routed repair's script changed on
 2266f7a, d1dd289 and 9458dd0 before it ran, and it ran on 9458dd0. `make signoff` then failed in
