@@ -7,10 +7,8 @@ set route_end_iteration 14
 set route_antenna_rounds 1
 
 # routed timing repair
-# extraction here uses the flow's nominal rules, and sign-off scales capacitance up about 11% at the
-# slow corner, so setup is repaired with that much margin
+# extraction uses the kit's nominal rules, and each corner scales its capacitance as sign-off does
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
-set eco_setup_margin 0.15
 # its route passes start from routed wires, and past eight iterations the last violations at the input
 # SRAM B ran on one thread for up to 16 minutes each (run K), so they stop there
 set eco_route_end_iteration 8

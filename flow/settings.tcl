@@ -12,6 +12,10 @@ set cell_libs [dict create \
   typical $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 # the kit characterises its SRAMs at -55 C for the fast corner, not at -40 C
 set sram_lib_corners [dict create slow slow_1p08V_125C fast fast_1p32V_m55C typical typ_1p20V_25C]
+# sign-off extracts the slow corner with maximum and the fast corner with minimum capacitance, 12% off
+# the nominal rules that the flow estimates and extracts with. On run P's routed repair the nominal
+# parasitics read -0.057 ns at slow and the scaled ones -0.335 ns, sign-off's own figure
+set rc_scale [dict create slow 1.12 typical 1.0 fast 0.88]
 
 # constraints
 set sdc_func flow/sdc/silverbell_eq_func.sdc

@@ -4,9 +4,8 @@ source flow/clock_settings.tcl
 source flow/scripts/clock_slew.tcl
 read_db $build/3_place.odb
 read_constraints $sdc_flow
-source $platform_dir/setRC.tcl
+set_corner_rc [list $clock_min_layer $clock_max_layer]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$clock_max_layer
-set_wire_rc -clock -layers [list $clock_min_layer $clock_max_layer]
 estimate_parasitics -placement
 
 # tree

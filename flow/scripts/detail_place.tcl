@@ -4,7 +4,7 @@ source flow/scripts/sram_nets.tcl
 source flow/scripts/ties.tcl
 read_db $::env(PLACE_INPUT)
 read_constraints $sdc_flow
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # the SRAM pins' tie cells stay where global placement put them, beside their pins: legalization after

@@ -6,8 +6,7 @@ source flow/finish_settings.tcl
 read_db $build/5_1_global_route.odb
 set ::clock_tree_built 1
 read_constraints $sdc_flow
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layers [list $clock_min_layer $clock_max_layer]
+set_corner_rc [list $clock_min_layer $clock_max_layer]
 set_routing_layers -signal $min_routing_layer-$route_top_layer -clock $clock_min_layer-$clock_max_layer
 
 # the router starts only from a global route with no overflow

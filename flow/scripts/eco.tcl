@@ -7,8 +7,7 @@ source flow/finish_settings.tcl
 source flow/eco_settings.tcl
 read_db $::env(ECO_INPUT)
 set route_end_iteration $eco_route_end_iteration
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layers [list $clock_min_layer $clock_max_layer]
+set_corner_rc [list $clock_min_layer $clock_max_layer]
 set ::clock_tree_built 1
 read_constraints $sdc_flow
 set_routing_layers -signal $min_routing_layer-$route_top_layer -clock $clock_min_layer-$clock_max_layer
@@ -23,9 +22,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-foreach corner {slow fast} {
-  read_spef -corner $corner [file rootname $::env(ECO_INPUT)].spef
-}
+read_corner_spefs [file rootname $::env(ECO_INPUT)].spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -92,14 +89,24 @@ foreach net [$block getNets] {
 # and stopped at -1.02 ns (run L). A placement estimate conflicts with the incremental global route,
 # and any estimate with the clock sinks' moves above (EST-0104), so it comes after them.
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  read_spef -corner $corner [file rootname $::env(ECO_INPUT)].spef
-}
+read_corner_spefs [file rootname $::env(ECO_INPUT)].spef
 
 # slew and capacitance first (run I2: 79 slew and 9 capacitance misses after routing), then setup
 # with a margin, since two SRAM address pins missed the slew limit by 14% after run N's routed repair
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin \
-  -max_utilization $repair_max_utilization
+# a pass's fanout repair splits nets that antenna diodes load, and only the next pass sees the slew of a
+# new buffer that is too weak for its wire (run P: a buf_1 at 0.90 ns across 370 um into two SRAM
+# address pins after the first pass, 0.24 ns after a second)
+for {set pass 1} {$pass <= 3} {incr pass} {
+  repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin \
+    -max_utilization $repair_max_utilization
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set misses [regexp -all {\(VIOLATED\)} [utl::teeStringEnd]]
+  puts "eco: electrical pass $pass leaves $misses slew and capacitance misses"
+  if {$misses == 0} {
+    break
+  }
+}
 # on run N's routed database the setup repair stopped on a net whose global route reached one of its
 # two pins (RSZ-0074), after the incremental route had failed to restore the guides of nets whose pins
 # the repair had swapped or cloned (GRT-0304). Without pin swaps and gate cloning the same repair on the

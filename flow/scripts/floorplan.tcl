@@ -8,7 +8,7 @@ foreach master $sram_masters {
 read_verilog $build/synth/silverbell_eq.v
 link_design silverbell_eq
 read_constraints $sdc_flow
-source $platform_dir/setRC.tcl
+set_corner_rc
 
 # abc's buffers go now and repair_design sizes the nets again after placement
 remove_buffers

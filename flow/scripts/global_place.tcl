@@ -4,7 +4,7 @@ source flow/scripts/sram_nets.tcl
 source flow/scripts/ties.tcl
 read_db $build/2_4_pdn.odb
 read_constraints $sdc_flow
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # a first pass without pins, so that the pins can follow their logic inside their regions

@@ -2,9 +2,11 @@ source flow/settings.tcl
 set_thread_count $::env(THREADS)
 set build $::env(BUILD)
 file mkdir $build/reports $build/logs
+source flow/scripts/corner.tcl
 
-define_corners slow fast
-foreach corner {slow fast} {
+set loaded_corners {slow fast}
+define_corners {*}$loaded_corners
+foreach corner $loaded_corners {
   read_liberty -corner $corner [dict get $cell_libs $corner]
   foreach master $sram_masters {
     read_liberty -corner $corner $sram_dir/lib/${master}_[dict get $sram_lib_corners $corner].lib
@@ -46,3 +48,4 @@ proc require_clean_setup {report} {
     error "check_setup is not clean, see $report"
   }
 }
+

@@ -20,8 +20,7 @@ if {[regexp {WARNING|Warning} [utl::teeStringEnd]]} {
 }
 
 # parasitics, from the furthest the database has come
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layers [list $clock_min_layer $clock_max_layer]
+set_corner_rc [list $clock_min_layer $clock_max_layer]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set wired 0
 set guided 0
@@ -35,8 +34,8 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  set parasitics "read from $::env(SPEF)"
+  read_corner_spefs $::env(SPEF)
+  set parasitics "read from $::env(SPEF), capacitance scaled for the corner"
 } elseif {$wired} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules

@@ -2,16 +2,14 @@ source flow/scripts/load.tcl
 set mode $::env(MODE)
 set stage $::env(STAGE)
 read_db $build/$stage.odb
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 # a routed database comes with its extraction and a built tree, whose mean arrival the port budgets
 # read, so the parasitics go in ahead of the constraints
 set ::clock_tree_built [info exists ::env(SPEF)]
 if {$::clock_tree_built} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
-  }
+  read_corner_spefs $::env(SPEF)
 }
 read_constraints [set sdc_$mode]
 if {!$::clock_tree_built} {
