@@ -111,9 +111,10 @@ outline: $(FINAL)
 	@tail -n 2 $(LOGS)/6_outline.log
 
 # the sign-off run goes on when a project check fails, so that one run judges everything; make
-# signoff then fails, naming the checks that did
+# signoff then fails, naming the checks that did. A release gives SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
 signoff: $(GDS)
 	@status=0; \
 	$(MAKE) --no-print-directory -k routed-checks || { status=1; echo "make signoff: a project check failed (above)"; }; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
