@@ -123,3 +123,64 @@ The search for one was too slow and was stopped. That draw was not repeated in t
 The four-state check (``make xcheck``, ``tests/xcheck/``) simulates the RTL in Icarus Verilog from
 unknown register values: no control output is unknown after both resets, and it failed once on a
 copy of the decision buffer with its count reset removed (``m_axis_tvalid is x``).
+
+Port traces
+-----------
+
+The survivors were then measured at the ports instead of reasoned about. A scratch copy of the
+testbench wrote every output of ``silverbell_eq`` in every cycle of its clock, valid or not:
+``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``scan_out`` once per
+``core_clk`` cycle, and ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` once per ``fabric_clk``
+cycle, each sampled late in the cycle after the bench had driven its inputs. The copy was built on
+the mutated netlist of the sign-off run, so each mutant was switched on exactly as its repeat
+command does, and each mutant's trace was compared line by line with the trace of the same run
+with no mutant on. Mutant 0, which ``test=registers`` catches, served as a control. Its traces
+differ in four of the eleven runs, and in ``test=resets`` the first difference is in
+``m_axis_tdata`` at core cycle 3593. A core line gives the core and fabric cycle, then
+``s_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``scan_out``::
+
+   C 3593 1797 1 1aa8a3 1 0 00      no mutant
+   C 3593 1797 1 1aa9e3 1 0 00      mutant 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus
+     - Runs for each mutant
+     - Traces that differ
+   * - The eleven runs from an all-ones start, as sign-off runs them (614,859 samples)
+     - 11
+     - none
+   * - The eleven runs with ``+seed=2`` to ``+seed=6``, from random starts
+     - 55
+     - none
+   * - A core reset at every cycle from 0 to 3,299 after a burst's last beat, each followed by a
+       discarded burst and a decoded one (12.4 million core cycles)
+     - 3
+     - none
+
+The reset sweep was aimed at 91, whose stale control word depends on the cycle in which the reset
+stops the estimator, and at 98, 105 and 109, which act in the trellis and the traceback. The
+offsets cover the estimate, the trellis and the traceback of the burst before the reset.
+
+No survivor changed any output in any cycle of any of these runs, so there was nothing for a new
+check to hold, and the testbench is unchanged. The traces agree with the reasons in the table under
+*Survivors*. Mutants 94, 96, 98 and 108 are equivalent in every state that the estimator's program
+and the step counter reach. The stale word of 91 is written over by the program that it enters.
+Mutants 105 and 109 reach only the trellis gate's enable and the traceback's ``busy``, and of these
+only 105 breaks a documented rule, the gating rule of *Silverbell-EQ specification*, section *Clock
+gating*, which ``make gates`` checks.
+
+Fabric resets and settings writes were not swept further. None of the seven mutants is in the
+fabric domain or the settings link, and the step count of the reciprocal square root (94) does not
+depend on the noise floor. Of the two survivors of the all-modules draw, 12 changes no trace. Mutant
+23 lets the status sender reload its held word in every cycle, so the fabric captures a newer
+snapshot (STATUS reads ``00000003`` for ``00000001`` at ``fabric_clk`` cycle 14 of
+``test=core_reset_sweep``). A shorter lag is allowed by *Silverbell-EQ interface*, section
+*Registers*, which bounds only the longest.
+
+Sign-off on the unchanged testbench still gives 28 of 30 over all modules and 13 of 20 in control
+logic (mutants 675 s, coverage 98 s), and the control miss stays in ``signoff/pending``. The eleven
+runs take 5.1 s of simulation together, and the bench check with its build 50 s. The traced runs
+took 36 s for the eleven runs of nine netlist variants, 3.4 minutes for the seeds and 17 minutes
+for the reset sweep, each at three simulations at a time.
