@@ -111,7 +111,8 @@ outline: $(FINAL)
 	@tail -n 2 $(LOGS)/6_outline.log
 
 # the sign-off run goes on when a project check fails, so that one run judges everything; make
-# signoff then fails, naming the checks that did. A release gives SIGNOFF_FLAGS="--release --record"
+# signoff then fails, naming the checks that did. A release gives SIGNOFF_FLAGS=--release; the
+# sign-off refuses --record beside it, so the figures are recorded by a run of their own
 SIGNOFF_FLAGS ?=
 signoff: $(GDS)
 	@status=0; \
