@@ -6,9 +6,9 @@ Silverbell-EQ is a flat hard block on IHP SG13G2 with its sample stream on the w
 decisions on the east edge and its configuration, clocks, resets and scan on the south edge. It runs
 on two asynchronous clocks, is powered through TopMetal1 straps that are also its supply pins, and
 leaves a 180 µm square at its north-east corner to the chip's process monitor and thermal sensor.
-The outline was frozen at 2,309.76 x 1,776.60 µm at RTL freeze. The figures below are those of run P
-(``runs/closure_P.rst``), the first routed pass on the retimed RTL and the frozen outline, whose
-routed result the sign-off run of 5abfa63 judged; the block is not signed off (README).
+The outline was frozen at 2,309.76 x 1,776.60 µm at RTL freeze. The figures below are those of run Q
+(``runs/closure_Q.rst``), release 1.0 at commit bd8f1c7, whose routed result its own sign-off runs
+judged; the block is not signed off (README).
 
 
 Clocks
@@ -39,7 +39,7 @@ insertion delay from the clock pin to the registers and SRAM clock pins is given
 models as a minimum and a maximum clock tree path. The sign-off run measures the mean arrival at the
 registers, which is also the reference of the port budgets below.
 
-.. list-table:: Clock insertion delay, run P
+.. list-table:: Clock insertion delay, run Q
    :header-rows: 1
 
    * - Clock
@@ -48,28 +48,28 @@ registers, which is also the reference of the port budgets below.
      - Sign-off, mean arrival at the registers (ns)
    * - ``core_clk``
      - slow
-     - 1.978 to 2.828
-     - 2.492
+     - 1.916 to 2.853
+     - 2.424
    * - ``core_clk``
      - typical
-     - 1.285 to 1.867
-     - 1.603
+     - 1.258 to 1.918
+     - 1.568
    * - ``core_clk``
      - fast
-     - 0.901 to 1.306
-     - 1.109
+     - 0.890 to 1.351
+     - 1.089
    * - ``fabric_clk``
      - slow
-     - 0.461 to 0.529
-     - 0.529
+     - 0.457 to 0.522
+     - 0.537
    * - ``fabric_clk``
      - typical
-     - 0.302 to 0.356
-     - 0.342
+     - 0.301 to 0.350
+     - 0.347
    * - ``fabric_clk``
      - fast
-     - 0.215 to 0.254
-     - 0.240
+     - 0.216 to 0.248
+     - 0.242
 
 The model figures carry no derate and cover the rising and the falling edge. The sign-off figures
 include its 5% derate, taken midway between early and late.
@@ -187,7 +187,7 @@ signal pin is a 0.20 x 0.72 µm rectangle that touches the edge, on Metal3 on th
 and on Metal2 on the south edge. The block's tracks on Metal1 to Metal5 run every 0.48 µm in x and
 every 0.42 µm in y from its origin, and its pin centres lie on them. Placed at an origin on a
 multiple of 0.48 µm in x and 0.42 µm in y, the block puts its pins on a top level with the same
-tracks. The north edge has no pin. The tables below are generated from run P's abstract.
+tracks. The north edge has no pin. The tables below are generated from run P's abstract, and run Q's views check found run Q's abstract equal to them.
 
 .. include:: generated/pins.rst
 
@@ -238,10 +238,10 @@ more than 50 µm must be at least 5 µm apart (the kit's TM2.bR), in power strap
 block checks nothing on TopMetal2, because it has nothing there.
 
 The static drop limit is 3% of the supply on each rail, and the block's drop and the top level's
-drop to the block's pins add. From ideal supplies on its TopMetal1 pins, run P's sign-off found
-0.33% (4.0 mV) on ``VDD`` and 0.36% (4.3 mV) on ``VSS`` at the workload's power of 88.09 mW at the
+drop to the block's pins add. From ideal supplies on its TopMetal1 pins, run Q's sign-off found
+0.33% (3.99 mV) on ``VDD`` and 0.45% (5.37 mV) on ``VSS`` at the workload's power of 89.11 mW at the
 typical corner. These figures rest on typical power alone and are estimates. They leave the top
-level 2.67% (32.0 mV) on ``VDD`` and 2.64% (31.7 mV) on ``VSS`` at the block's pins.
+level 2.67% (32.0 mV) on ``VDD`` and 2.55% (30.6 mV) on ``VSS`` at the block's pins.
 
 
 Layout
@@ -278,7 +278,7 @@ Scan
    * - ``scan_out[7:0]``
      - Chain outputs
 
-.. list-table:: Scan chains, run P
+.. list-table:: Scan chains, run Q
    :header-rows: 1
 
    * - Chain
@@ -348,7 +348,7 @@ such as::
 and writes every register's distance to ``reports/STAGE_slices.txt``. It fails, with a line for each
 of up to 20 faults, when a sliced register lies more than two rows (7.56 µm) from its site, is not
 placed, or is missing, which means that placement or an ECO moved, removed or renamed a register that
-the timing of the lanes and the SRAM read paths depends on. Run P's routed repair passes with all
+the timing of the lanes and the SRAM read paths depends on. Run Q's routed repair passes with all
 2,746 registers at their sites.
 
 
@@ -407,23 +407,23 @@ the models as pins without arcs.
      - Run
      - Not run
    * - Abstract
-     - The views check on run P: outline, every port as a pin on its edge and layer, ``VDD`` and
+     - The views check on run Q: outline, every port as a pin on its edge and layer, ``VDD`` and
        ``VSS`` on TopMetal1 alone, antenna figures, obstructions covering every layer from Metal1 to
        TopMetal1 but the keep-out and the pins' clearance, nothing above, the overlap outline, and the
        pin table above against the abstract. A trial top level in OpenROAD with a 120 µm macro in the
-       keep-out: check_placement is clean, a TopMetal2 grid joins all 19 straps (274 vias in run P),
+       keep-out: check_placement is clean, a TopMetal2 grid joins all 19 straps (274 vias in run Q),
        and 8 routes to pins on the west, south and east edges and to the macro end with no violation.
      - Any other vendor's reader. A standard cell in the keep-out fails OpenROAD's placement check,
        as described above.
    * - Models
-     - The views check on run P: every port with its direction, pin capacitance, arcs against the
+     - The views check on run Q: every port with its direction, pin capacitance, arcs against the
        port's clock, both clocks' insertion delay, fast below slow (at 59 outputs). Once, on run M's
        models, against the timer on the block at the slow corner: ``s_axis_tvalid`` setup 0.998 ns
        and hold 1.547 ns agreed to the picosecond, and ``m_axis_tvalid`` clock-to-output was 5.020 ns
-       in the model and 5.030 ns in the timer; that comparison was not repeated on run P.
+       in the model and 5.030 ns in the timer; that comparison was not repeated on runs P and Q.
      - No arc-by-arc comparison with flat timing, and no power or noise figures.
    * - Constraints
-     - The views check on run P: every budget, driver, load, period and uncertainty compared with the
+     - The views check on run Q: every budget, driver, load, period and uncertainty compared with the
        locked limits (165 port budgets in func, 16 in shift), every budget against a reference
        register, the models' constraints equal to func less the clock drivers and derates, and a plain
        OpenSTA session that reads each file with nothing sourced and finds check_setup clean.
@@ -437,7 +437,7 @@ the models as pins without arcs.
        was compared once with the sign-off's typical extraction and differed only in its date.
      - No extraction with the kit's own corner rules.
    * - Layout
-     - Run P's sign-off run: routing, antennas and LVS pass, and DRC passes on 590 KLayout rules, with the SRAMs as black boxes,
+     - Run Q's sign-off runs: routing, antennas and LVS pass, and DRC passes on the KLayout deck that sign-off runs, with the SRAMs as black boxes,
        so these results rest on the kit's SRAM abstracts.
      - Density and the kit's extra rules.
 

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row a run that decided something. Timing is the slow corner (1.08 V, 125 C) in func mode, hold
-the worst of slow and fast. Runs A to F have ideal clocks and placement parasitics, G has the clock
+the worst of slow and fast. From run Q on, the flow's figures take the capacitance scale that
+sign-off gives each corner, and earlier runs' flow figures are nominal. Runs A to F have ideal clocks and placement parasitics, G has the clock
 tree with placement parasitics, and H has global-route parasitics.
 
 .. list-table::
@@ -272,6 +273,56 @@ tree with placement parasitics, and H has global-route parasitics.
      - 0; DRC and LVS pass
      - 1,449,577
      - closure_P, paths_P, signoff.csv
+   * - Q
+     - bd8f1c7, clean clone, build folder started empty
+     - detailed placement, corners scaled as sign-off reads them
+     - -0.52
+     - -4.70
+     - 0.10
+     - not run
+     - not run
+     - 1,373,468 after placement
+     - closure_Q
+   * - Q
+     - bd8f1c7
+     - clock tree, slew repair and repair
+     - -0.77
+     - -7.63
+     - 0.10
+     - not run
+     - not run
+     - 1,473,059
+     - closure_Q
+   * - Q
+     - bd8f1c7
+     - global route with setup repair
+     - -0.44
+     - -38.88
+     - 0.07
+     - none
+     - not run
+     - 1,483,571
+     - closure_Q
+   * - Q
+     - bd8f1c7
+     - detailed route, antenna round and routed repair
+     - -0.744
+     - not recorded
+     - 0.049 (shift, fast)
+     - none
+     - 0 after the first pass
+     - 1,485,645 routed, fill cells aside
+     - closure_Q
+   * - Q
+     - bd8f1c7, sign-off runs started by hand in the clone
+     - release run (--release) on the routed repair's GDS; figures recorded by a run of the timing, size, placement, bench and power groups (--record --only)
+     - -0.744 (sign-off)
+     - -4.71 (sign-off)
+     - 0.049 (shift, fast)
+     - none
+     - 0; DRC and LVS pass
+     - 1,485,645
+     - closure_Q, paths_Q, signoff.csv
 
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
 design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).
