@@ -315,7 +315,7 @@ tree with placement parasitics, and H has global-route parasitics.
      - closure_Q
    * - Q
      - bd8f1c7, sign-off runs started by hand in the clone
-     - release run (--release) on the routed repair's GDS; figures recorded by a run of the timing, size, placement, bench and power groups (--record --only)
+     - release run (--release, SIGNOFF FAIL) and whole sign-off run (--record, SIGNOFF OPEN) on the routed repair's GDS
      - -0.744 (sign-off)
      - -4.71 (sign-off)
      - 0.049 (shift, fast)

@@ -215,12 +215,14 @@ bench and coverage pass. The slack and electrical misses are the two described a
 setup path launches 0.26 ns after it is captured (latencies 2.604 and 2.347 ns), the tree's share
 of the miss. The control mutants are the same 13 of 20 as before (``runs/mutants.rst``). The
 record group compared run Q's figures with run P's, which the recording run had not yet replaced.
-The whole recording run (``--record``) was still in the kit's extra DRC decks an hour after the
-release run had ended, and its verdict is not recorded here. ``runs/signoff.csv`` was therefore
-written by a second recording run in the clone at bd8f1c7, ``signoff run signoff/silverbell_eq.toml
--D build=build/flow -j 6 --record --only bench,size,placement,slack,exceptions,power,constrained``
-(SIGNOFF PARTIAL, open: slack), which renewed 14 of the 15 recorded figures. The wire length is
-still run P's (5,811,460 µm); run Q's sign-off gave 5,877,547 µm, and its group was not in the list. The worst path of every mode and corner is in ``runs/paths_Q.rst``.
+The whole recording run (``--record``, in the clone at bd8f1c7) ran DRC with the kit's extra decks
+for 106 minutes and ended with::
+
+    SIGNOFF OPEN silverbell_eq (not signed off): 26 passed; open: mutants, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its 15 figures are ``runs/signoff.csv``. The same three items are open, each on the pending list;
+DRC passes with density not checked. A shorter recording run of the timing, size, placement, bench
+and power groups, started while the whole one was in its DRC decks, gave the same 14 figures. The worst path of every mode and corner is in ``runs/paths_Q.rst``.
 
 Not checked: DRC density and the kit's extra rules (the sign-off run leaves them out), the SRAMs'
 insides (black boxes in DRC and LVS), the stricter antenna deck, and glitch power (activity from a

@@ -13,4 +13,4 @@ silverbell_eq,power_mw,89.1076
 silverbell_eq,setup_slack_ns,-0.744378
 silverbell_eq,synth_cells,91235
 silverbell_eq,timed_endpoints,41909
-silverbell_eq,wire_length_um,5.81146e+06
+silverbell_eq,wire_length_um,5.87755e+06

@@ -17,8 +17,8 @@ them, and TopMetal1 supply straps across the whole block.
 Run Q is `make signoff THREADS=12` from a clean clone of bd8f1c7 into an empty build folder, every
 stage from synthesis to the views and the routed checks in one run. Its sign-off runs were started
 by hand in the same clone at the same commit, because the sign-off refused `--record` beside
-`--release` (`runs/closure_Q.rst`); the whole recording run had not ended when these figures were
-written. The release run (`signoff run --release`) gave
+`--release` (`runs/closure_Q.rst`). The whole sign-off run with `--record`
+gave SIGNOFF OPEN on the same three items, each missed by at least three different attempts. The release run (`signoff run --release`) gave
 SIGNOFF FAIL: 26 groups pass, routing, DRC, LVS, antennas, hold, IR drop and the clocks among them,
 and it fails on setup at slow (-0.744 ns on 11 endpoints in the lanes' first stage), one SRAM pin
 over its slew limit (0.617 ns against 0.595 ns), the control-logic mutants (13 of 20) and `record`,
@@ -29,9 +29,9 @@ stands in `signoff/pending` with its figure and cause. The best setup figure is 
 ## Targets against results
 
 Figures marked run Q come from the release run at bd8f1c7: its flow stages and routed checks
-(`make signoff`) and its sign-off run with `--release`. `runs/signoff.csv` holds run Q's figures from
-a recording run of the timing, size, placement, bench and power groups on the same result, all but
-the wire length, which is still run P's (`runs/closure_Q.rst`). Run Q's flow reads every corner as sign-off does (capacitance 1.12 times nominal
+(`make signoff`) and its sign-off run with `--release`. Its whole sign-off run with `--record` on the same
+result gave SIGNOFF OPEN (26 groups pass; open: slack, electrical, mutants), and its figures are
+`runs/signoff.csv`. Run Q's flow reads every corner as sign-off does (capacitance 1.12 times nominal
 at slow and 0.88 at fast), so its stage figures are on sign-off's scale; figures on placement and
 global-route parasitics are estimates.
 
