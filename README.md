@@ -18,7 +18,8 @@ Run Q is `make signoff THREADS=12` from a clean clone of bd8f1c7 into an empty b
 stage from synthesis to the views and the routed checks in one run. Its sign-off runs were started
 by hand in the same clone at the same commit, because the sign-off refused `--record` beside
 `--release` (`runs/closure_Q.rst`). The whole sign-off run with `--record`
-gave SIGNOFF OPEN on the same three items, each missed by at least three different attempts. The release run (`signoff run --release`) gave
+gave SIGNOFF OPEN, with slack, electrical and mutants open, each missed by at least three different
+attempts. The release run (`signoff run --release`) gave
 SIGNOFF FAIL: 26 groups pass, routing, DRC, LVS, antennas, hold, IR drop and the clocks among them,
 and it fails on setup at slow (-0.744 ns on 11 endpoints in the lanes' first stage), one SRAM pin
 over its slew limit (0.617 ns against 0.595 ns), the control-logic mutants (13 of 20) and `record`,
