@@ -68,8 +68,9 @@ global-route parasitics are estimates.
 Run Q is `make signoff THREADS=12` in a clean clone of bd8f1c7 with an empty build folder. Every
 stage, the views and their check, and the routed checks ran in that one `make`, without a restart or
 a stage run by hand; the sign-off runs were started by hand in the same clone on the same commit
-(`runs/closure_Q.rst`). The worst paths of each mode and corner are in `runs/paths_Q.rst`. Older
-figures name their own run and commit.
+(`runs/closure_Q.rst`). The worst paths of each mode and corner are in `runs/paths_Q.rst`. Run P's
+figures come from its flow stages on 346aa9f (routed repair 9458dd0) and its sign-off run on 5abfa63
+(`runs/closure_P.rst`); older figures name their own run and commit.
 
 ## Closed and open
 
