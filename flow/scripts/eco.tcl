@@ -97,8 +97,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # two pins (RSZ-0074), after the incremental route had failed to restore the guides of nets whose pins
 # the repair had swapped or cloned (GRT-0304). Without pin swaps and gate cloning the same repair on the
 # same database ran to its end (-1.00 -> -0.91 ns, 143 cells resized, 98 buffers). A stop is still
-# reported, and the electrical and hold repairs go on
-if {[catch {repair_timing -setup -skip_pin_swap -skip_gate_cloning -setup_margin $eco_setup_margin \
+# reported, and the electrical and hold repairs go on. On run S's routed database the first buffer
+# removal stopped the repair before any move (GRT-0013: the incremental global route held no route for
+# a net that the electrical pass had just made), so the routed repair removes no buffer
+if {[catch {repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -setup_margin $eco_setup_margin \
       -max_utilization $repair_max_utilization -max_iterations $eco_max_iterations} message]} {
   puts "eco: setup repair stopped: $message"
 }
