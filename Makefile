@@ -26,7 +26,7 @@ check = mkdir -p $(CHECK_LOGS) && rm -f $(CHECK_LOGS)/$(1).passed && start=$$(da
 BESIDE_FLOW := nice -n 10
 
 # model, generated cases and unit benches
-.PHONY: model-test cases cases-check docs-check unit unit-config unit-input unit-trellis bench mutants xcheck ci
+.PHONY: model-test cases cases-check docs-check unit unit-config unit-input unit-trellis unit-lane bench mutants xcheck ci
 model-test:
 	@$(call check,model-test,cd model && $(BESIDE_FLOW) python3 -m pytest -q)
 
@@ -36,13 +36,15 @@ cases:
 cases-check:
 	@$(call check,cases-check,$(BESIDE_FLOW) python3 -m pytest -q tests/test_cases_fresh.py && $(BESIDE_FLOW) python3 model/write_tables.py --check)
 
-unit: unit-config unit-input unit-trellis
+unit: unit-config unit-input unit-trellis unit-lane
 unit-config:
 	@$(call check,unit-config,$(BESIDE_FLOW) bash tb/unit/run_config_unit.sh)
 unit-input:
 	@$(call check,unit-input,$(BESIDE_FLOW) bash tb/unit/run_input_unit.sh)
 unit-trellis:
 	@$(call check,unit-trellis,$(BESIDE_FLOW) bash tb/unit/run_trellis_unit.sh 2 3 4)
+unit-lane:
+	@$(call check,unit-lane,$(BESIDE_FLOW) bash tb/unit/run_lane_unit.sh 2 3 4)
 
 # four-state simulation: no control output unknown after both resets
 xcheck:
@@ -75,7 +77,7 @@ flow-checks: $(BUILD)/3_2_scan_stitch.odb
 # what CI runs on every landing, side by side on the machine's 15 cores: the flow's stages and the
 # early run are the longest chain, so they start first and take eight threads, and the bench and
 # mutants take four beside them
-CI_CHECKS := flow-checks early model-test cases-check unit-config unit-input unit-trellis xcheck gates bench mutants
+CI_CHECKS := flow-checks early model-test cases-check unit-config unit-input unit-trellis unit-lane xcheck gates bench mutants
 CI_THREADS ?= 8
 ci:
 	@rm -rf $(CHECK_LOGS)
