@@ -129,15 +129,19 @@ top-level testbench.
      - Run R's placement fills 52.28% of the core, and run Q grew by 112,177 µm² from placement to
        the routed repair, which would end at 55.07% against the floorplan check's 53 ± 2%.
      - medium
-     - Open until a routed run shows it. Run S's tree ended at 54.63%.
-     - Routed floorplan check of ``make signoff``, run S
+     - Closed for the floorplan with the north corner alone blocked: run T's routed design fills
+       54.0% of the core.
+     - Routed floorplan check of ``make signoff``, run T
    * - F3
      - The west 100 µm of the input channel is 80.5% full (run Q 56.8%), above the density of 0.5
        that the channel's width was derived for, and the farthest SRAM tie cell is 39.34 µm from its
        pin against the check's 40 µm.
-     - low
-     - Open. A partial blockage can cap the channel's rows at density 0.5.
-     - Tie check at global and detailed placement
+     - medium
+     - Open. A partial blockage can cap the channel's rows at density 0.5. The ties crowd the first
+       rows beyond each SRAM's halo (206 an SRAM on average), so sharing one tie among neighbouring
+       pins of the same value is the fix to try, not a wider limit.
+     - Tie check at global and detailed placement; run U's netlist (the stage move of the lanes'
+       combine) placed one tie at 41.49 µm and stopped there
    * - F4
      - The placer's "55% of the free area" is its own padded ratio. The placed cells fill 62.2% of
        the free rows (2,248,850 µm²), and run Q's routed cells would fill 66.1%.

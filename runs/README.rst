@@ -393,6 +393,46 @@ tree with placement parasitics, and H has global-route parasitics.
      - not run
      - 1,466,922
      - closure_S
+   * - T
+     - c69bc99, clean clone, build folder started empty (identical to run R2 through global route)
+     - detailed route with its antenna round, extracted
+     - -0.48
+     - -4.43
+     - 0.06
+     - none
+     - 0 router violations
+     - not recorded
+     - closure_T
+   * - T
+     - 4816a58 (routed repair; clone moved before the stage began)
+     - routed repair, extracted
+     - -0.685
+     - not recorded
+     - 0.091
+     - none
+     - 0 router violations
+     - 1,468,779
+     - closure_T
+   * - T
+     - 4816a58, then 35bda91 for the views check and sign-off
+     - last electrical repair, views, routed checks; sign-off record run at 35bda91
+     - -0.401 (sign-off: -0.40063, 10 endpoints)
+     - -0.559 in all (sign-off)
+     - 0.073 (sign-off)
+     - none
+     - sign-off routing passes
+     - 1,468,987
+     - closure_T
+   * - U
+     - stage move of the lanes' combine (RTL not landed), scratch folder, three threads, tie-cell margin raised to 25 um for the pilot only
+     - detailed placement
+     - -0.10
+     - -1.20
+     - 0.10
+     - not run
+     - not run
+     - 1,329,892 after placement
+     - closure_T
 
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
 design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).
