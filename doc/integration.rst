@@ -6,9 +6,10 @@ Silverbell-EQ is a flat hard block on IHP SG13G2 with its sample stream on the w
 decisions on the east edge and its configuration, clocks, resets and scan on the south edge. It runs
 on two asynchronous clocks, is powered through TopMetal1 straps that are also its supply pins, and
 leaves a 180 µm square at its north-east corner to the chip's process monitor and thermal sensor.
-The outline was frozen at 2,309.76 x 1,776.60 µm at RTL freeze. The figures below are those of run Q
-(``runs/closure_Q.rst``), release 1.0 at commit bd8f1c7, whose routed result its own sign-off runs
-judged; the block is not signed off (README).
+The outline was frozen at 2,309.76 x 1,776.60 µm at RTL freeze. The figures below are those of run T
+(``runs/closure_T.rst``), release 1.1 at commit 6cc3f72, whose routed result its own sign-off release
+run judged. Figures that run T did not produce name their own run (run Q is release 1.0 at
+bd8f1c7). The block is not signed off (README).
 
 
 Clocks
@@ -39,7 +40,7 @@ insertion delay from the clock pin to the registers and SRAM clock pins is given
 models as a minimum and a maximum clock tree path. The sign-off run measures the mean arrival at the
 registers, which is also the reference of the port budgets below.
 
-.. list-table:: Clock insertion delay, run Q
+.. list-table:: Clock insertion delay, run T
    :header-rows: 1
 
    * - Clock
@@ -48,28 +49,28 @@ registers, which is also the reference of the port budgets below.
      - Sign-off, mean arrival at the registers (ns)
    * - ``core_clk``
      - slow
-     - 1.916 to 2.853
-     - 2.424
+     - 1.881 to 2.270
+     - 2.165
    * - ``core_clk``
      - typical
-     - 1.258 to 1.918
-     - 1.568
+     - 1.202 to 1.531
+     - 1.389
    * - ``core_clk``
      - fast
-     - 0.890 to 1.351
-     - 1.089
+     - 0.837 to 1.094
+     - 0.947
    * - ``fabric_clk``
      - slow
-     - 0.457 to 0.522
-     - 0.537
+     - 0.383 to 0.423
+     - 0.449
    * - ``fabric_clk``
      - typical
-     - 0.301 to 0.350
-     - 0.347
+     - 0.244 to 0.279
+     - 0.288
    * - ``fabric_clk``
      - fast
-     - 0.216 to 0.248
-     - 0.242
+     - 0.170 to 0.195
+     - 0.199
 
 The model figures carry no derate and cover the rising and the falling edge. The sign-off figures
 include its 5% derate, taken midway between early and late.
@@ -186,14 +187,14 @@ Every asynchronous path of the block keeps a bound. Each mode bounds such a path
 ``set_max_delay -ignore_clock_latency`` and removes its hold requirement with ``set_false_path
 -hold``, and it holds ``scan_mode`` and ``scan_en`` by case analysis. Neither mode has a clock group,
 a multicycle path or a false path for setup. The table gives the timing endpoints that each
-exception reaches on run Q's routed database (release 1.0 at bd8f1c7). A bound and the hold false
+exception reaches on run T's routed database (release 1.1 at 6cc3f72). A bound and the hold false
 path beside it name the same objects and reach the same endpoints, so they share a row. The
 endpoint kinds are register data pins (``D``), scan pins (``SCD`` and ``SCE``, the test enables of
 the clock gates among them), reset pins with recovery and removal checks, output ports, and the
 inputs of antenna diodes and of cells that a constant blocks, at which a bounded path ends with no
 check. No exception reaches an SRAM pin or a clock gate's enable.
 
-.. list-table:: Timing exceptions and the endpoints they reach, run Q
+.. list-table:: Timing exceptions and the endpoints they reach, run T
    :header-rows: 1
    :widths: 7 21 26 18 28
 
@@ -204,7 +205,7 @@ check. No exception reaches an SRAM pin or a clock gate's enable.
      - Reason
    * - func
      - 7.5 ns from ``scan_in[7:0]``
-     - 9: scan pins, 7 on ``core_clk`` and 1 on ``fabric_clk``, and 1 antenna diode
+     - 11: scan pins, 7 on ``core_clk`` and 1 on ``fabric_clk``, and 3 inputs with no check
      - Scan pins
      - Scan data moves only in shift, so in func a scan input needs only a start point and a bound.
    * - func
@@ -214,40 +215,39 @@ check. No exception reaches an SRAM pin or a clock gate's enable.
      - Scan data leaves the block only in shift.
    * - func
      - 7.5 ns from ``core_rst_n``
-     - 2: ``D`` of ``u_reset_sync.first_stage`` and the bypass multiplexer's input, which
-       ``scan_mode`` at 0 blocks
+     - 2: ``D`` of ``u_reset_sync.first_stage`` and 1 input with no check
      - The reset synchronizer's first stage
      - The pin is asserted and released at any time and the synchronizer resolves it, so it has no
        timing relation to ``core_clk``.
    * - func
      - 7.5 ns from ``core_clk`` to ``fabric_clk``
-     - 53: ``D`` of 3 synchronizer first stages and of the 49 status captures (``bursts_decoded``,
-       ``bursts_dropped``, ``bursts_truncated``, ``core_loaded``), and 1 scan pin
+     - 53: 52 ``D`` pins of the synchronizer first stages and the status captures
+       (``bursts_decoded``, ``bursts_dropped``, ``bursts_truncated``, ``core_loaded``), and 1 scan pin
      - Synchronizer first stages, the status captures and chain 7's scan pins
      - The clocks are asynchronous, and each crossing either passes a two-flop synchronizer or is a
        word held until the synchronized request captures it.
    * - func
      - 7.5 ns from ``fabric_clk`` to ``core_clk``
-     - 14: ``D`` of 2 synchronizer first stages and of the 11 settings captures
+     - 14: 13 ``D`` pins of the synchronizer first stages and the settings captures
        (``settings_enable``, ``settings_noise_floor``, ``settings_reliability_shift``), and 1 scan pin
      - Synchronizer first stages, the settings captures and chain 7's scan pins
      - The same holds in this direction.
    * - func
      - ``scan_mode`` at 0
-     - 6,606 held: 6,577 reset pins, ``D`` of the 27 port registers that the port clear reaches, and 2
-       antenna diodes
+     - 6,604 held: 6,577 reset pins and ``D`` of the 27 port registers that the port clear reaches
      - Not judged
      - In mission mode the core's resets come from the reset synchronizer.
    * - func
      - ``scan_en`` at 0
-     - 6,893 held: 6,890 scan enable pins and 3 antenna diodes
+     - 6,902 held: 6,890 scan enable pins, 6,802 on ``core_clk`` and 88 on ``fabric_clk``, and 12
+       inputs with no check
      - Not judged
      - In mission mode no chain shifts, and the clock gates follow their own enables.
    * - shift
      - 40 ns from the functional inputs (``s_axis_*``, ``m_axis_tready``, ``ahb_*``,
        ``fabric_rst_n``)
-     - 286: ``D`` pins, 187 on ``core_clk`` and 17 on ``fabric_clk``, 77 reset pins of the fabric
-       domain, and 5 antenna diodes
+     - 282: ``D`` pins, 187 on ``core_clk`` and 17 on ``fabric_clk``, 77 reset pins of the fabric
+       domain, and 1 input with no check
      - Anything but scan pins and scan outputs
      - The functional ports hold still while the chains shift.
    * - shift
@@ -265,42 +265,42 @@ check. No exception reaches an SRAM pin or a clock gate's enable.
    * - shift
      - Hold only, from ``fabric_clk`` to the ``D`` pins of the synchronizer first stages and the
        settings captures
-     - 13: ``D`` of 2 synchronizer first stages and of the 11 settings captures, on ``core_clk``
+     - 13: ``D`` pins of the synchronizer first stages and the settings captures, on ``core_clk``
      - Synchronizer first stages and the settings captures
      - While ``scan_en`` is high these pins capture nothing that is used, and the fabric tree reaches
-       its registers 1 to 2 ns before the core tree.
+       its registers 0.7 to 1.7 ns before the core tree.
    * - shift
      - ``scan_mode`` at 1
-     - 6,606 held, as in func
+     - 6,604 held, as in func
      - Not judged
      - The reset synchronizers are bypassed, so the tester controls the flops' resets.
    * - shift
      - ``scan_en`` at 1
-     - 6,893 held, as in func
+     - 6,902 held, as in func
      - Not judged
      - The chains are selected and the clock gates are open.
 
-In func each crossing bound also reaches one scan pin. Chain 7 starts at ``SCD`` of
-``u_ahb_config.error_second`` in the fabric domain, and func gives every scan input a delay against
+In func each crossing bound also reaches one scan pin. In run T chain 7 starts at ``SCD`` of
+``u_ahb_config.error_first`` in the fabric domain, and func gives every scan input a delay against
 ``core_clk``, so the path from ``scan_in[7]`` counts as a crossing into ``fabric_clk``. The bound
 from the scan inputs covers the same path. Chain 7 enters the core domain through
-``scan_lockup_latch``, which ``fabric_clk`` clocks, at ``SCD`` of ``u_status_link.held_word[36]``,
+``scan_lockup_latch``, which ``fabric_clk`` clocks, at ``SCD`` of ``u_status_link.held_word[38]``,
 and only the crossing bound covers that path. Func never selects either scan input, and both paths
 keep a bound of 7.5 ns, so the crossing rule admits scan pins. Naming the crossing endpoints in the
 constraints instead would need the lockup latch, which exists only from scan stitching on, while
 every stage from the floorplan reads the same constraints.
 
-Summed over the exceptions, these are 172 endpoints in func and 13,843 in shift. The 14,015 in all
-against 41,909 timed endpoints (20,953 in func and 20,956 in shift) are the sign-off's recorded
+Summed over the exceptions, these are 176 endpoints in func and 13,835 in shift. The 14,011 in all
+against 41,907 timed endpoints (20,955 in func and 20,952 in shift) are the sign-off's recorded
 ``excepted_endpoints`` and ``timed_endpoints``. The sign-off counts, for each path exception, the
 distinct endpoints of its setup and hold paths at the slow corner and adds the counts over
 exceptions and modes. Every endpoint of a bound and its hold false path is therefore counted twice,
 and the core's 6,577 reset pins in shift alone give 13,154 of the sum. Counted once in each mode,
-85 endpoints are excepted in func and 6,928 in shift. Case analysis is not part of the figure.
+87 endpoints are excepted in func and 6,924 in shift. Case analysis is not part of the figure.
 
 The report reads any database of the build folder, for example the routed one::
 
-    MODE=func STAGE=5_3_eco THREADS=2 BUILD=build/flow openroad -no_init -threads 2 -exit flow/scripts/report_exceptions.tcl
+    MODE=func STAGE=5_4_electrical THREADS=2 BUILD=build/flow openroad -no_init -threads 2 -exit flow/scripts/report_exceptions.tcl
 
 It holds every path exception back while it reads the mode's constraints, puts the bounds back, and
 asks the timer for the endpoints of every setup and hold path that each exception selects on its
@@ -324,7 +324,8 @@ signal pin is a 0.20 x 0.72 µm rectangle that touches the edge, on Metal3 on th
 and on Metal2 on the south edge. The block's tracks on Metal1 to Metal5 run every 0.48 µm in x and
 every 0.42 µm in y from its origin, and its pin centres lie on them. Placed at an origin on a
 multiple of 0.48 µm in x and 0.42 µm in y, the block puts its pins on a top level with the same
-tracks. The north edge has no pin. The tables below are generated from run P's abstract, and run Q's views check found run Q's abstract equal to them.
+tracks. The north edge has no pin. The tables below are generated from run T's abstract, and run
+T's views check found them equal to it.
 
 .. include:: generated/pins.rst
 
@@ -375,10 +376,10 @@ more than 50 µm must be at least 5 µm apart (the kit's TM2.bR), in power strap
 block checks nothing on TopMetal2, because it has nothing there.
 
 The static drop limit is 3% of the supply on each rail, and the block's drop and the top level's
-drop to the block's pins add. From ideal supplies on its TopMetal1 pins, run Q's sign-off found
-0.33% (3.99 mV) on ``VDD`` and 0.45% (5.37 mV) on ``VSS`` at the workload's power of 89.11 mW at the
-typical corner. These figures rest on typical power alone and are estimates. They leave the top
-level 2.67% (32.0 mV) on ``VDD`` and 2.55% (30.6 mV) on ``VSS`` at the block's pins.
+drop to the block's pins add. From ideal supplies on its TopMetal1 pins, run T's sign-off found
+0.26% (3.07 mV) on ``VDD`` and 1.21% (14.5 mV) on ``VSS`` at the workload's power of 86.85 mW at
+the typical corner. These figures rest on typical power alone and are estimates. They leave the top
+level 2.74% (32.9 mV) on ``VDD`` and 1.79% (21.5 mV) on ``VSS`` at the block's pins.
 
 
 Layout
@@ -415,7 +416,7 @@ Scan
    * - ``scan_out[7:0]``
      - Chain outputs
 
-.. list-table:: Scan chains, run Q
+.. list-table:: Scan chains, run T
    :header-rows: 1
 
    * - Chain
@@ -485,8 +486,8 @@ such as::
 and writes every register's distance to ``reports/STAGE_slices.txt``. It fails, with a line for each
 of up to 20 faults, when a sliced register lies more than two rows (7.56 µm) from its site, is not
 placed, or is missing, which means that placement or an ECO moved, removed or renamed a register that
-the timing of the lanes and the SRAM read paths depends on. Run Q's routed repair passes with all
-2,746 registers at their sites.
+the timing of the lanes and the SRAM read paths depends on. On run T the check passes after the
+routed repair and again after the last electrical repair, with all 2,746 registers at their sites.
 
 
 Hand-off views
@@ -544,23 +545,23 @@ the models as pins without arcs.
      - Run
      - Not run
    * - Abstract
-     - The views check on run Q: outline, every port as a pin on its edge and layer, ``VDD`` and
+     - The views check on run T: outline, every port as a pin on its edge and layer, ``VDD`` and
        ``VSS`` on TopMetal1 alone, antenna figures, obstructions covering every layer from Metal1 to
        TopMetal1 but the keep-out and the pins' clearance, nothing above, the overlap outline, and the
        pin table above against the abstract. A trial top level in OpenROAD with a 120 µm macro in the
-       keep-out: check_placement is clean, a TopMetal2 grid joins all 19 straps (274 vias in run Q),
+       keep-out: check_placement is clean, a TopMetal2 grid joins all 19 straps (274 vias in run T),
        and 8 routes to pins on the west, south and east edges and to the macro end with no violation.
      - Any other vendor's reader. A standard cell in the keep-out fails OpenROAD's placement check,
        as described above.
    * - Models
-     - The views check on run Q: every port with its direction, pin capacitance, arcs against the
+     - The views check on run T: every port with its direction, pin capacitance, arcs against the
        port's clock, both clocks' insertion delay, fast below slow (at 59 outputs). Once, on run M's
        models, against the timer on the block at the slow corner: ``s_axis_tvalid`` setup 0.998 ns
        and hold 1.547 ns agreed to the picosecond, and ``m_axis_tvalid`` clock-to-output was 5.020 ns
-       in the model and 5.030 ns in the timer; that comparison was not repeated on runs P and Q.
+       in the model and 5.030 ns in the timer; that comparison was not repeated on runs P, Q and T.
      - No arc-by-arc comparison with flat timing, and no power or noise figures.
    * - Constraints
-     - The views check on run Q: every budget, driver, load, period and uncertainty compared with the
+     - The views check on run T: every budget, driver, load, period and uncertainty compared with the
        locked limits (165 port budgets in func, 16 in shift), every budget against a reference
        register, the models' constraints equal to func less the clock drivers and derates, and a plain
        OpenSTA session that reads each file with nothing sourced and finds check_setup clean.
@@ -574,9 +575,11 @@ the models as pins without arcs.
        was compared once with the sign-off's typical extraction and differed only in its date.
      - No extraction with the kit's own corner rules.
    * - Layout
-     - Run Q's sign-off runs: routing, antennas and LVS pass, and DRC passes on the KLayout deck that sign-off runs, with the SRAMs as black boxes,
-       so these results rest on the kit's SRAM abstracts.
-     - Density and the kit's extra rules.
+     - Run T's sign-off release run: routing and antennas pass, and DRC passes on the KLayout deck
+       that sign-off runs, with the SRAMs as black boxes, so these results rest on the kit's SRAM
+       abstracts. LVS gave no result on run T because magic exited with -11 during extraction. LVS
+       passed on run Q, with the SRAMs as black boxes.
+     - LVS of run T, density and the kit's extra rules.
 
 Every check of ``make views`` fails its run when a view is wrong, and each was seen to fail on a
 copy of run M's views with one fault planted, such as an obstruction in the keep-out, a layer left
@@ -585,4 +588,4 @@ without capacitance, a budget of 2.5 ns in place of 3.0 ns, a port delay without
 register, a sourced file of the sign-off installation, a clock driver left in the models'
 constraints, a wrong capacitance scale, a keep-out closed to the trial's router and a supply pin on
 the wrong layer. On run P's views it failed on the committed pin table, which was still run M's,
-until the table was generated again.
+and on run T's views on the table of runs P and Q, each time until the table was generated again.

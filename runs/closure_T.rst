@@ -211,3 +211,28 @@ The move buys a few tens of picoseconds on placement and spends a nanosecond of 
 next pass works on the wires of the routed worst paths (single-drive gates on long nets, and stage
 2's rows sliced by index, which puts the seven registers of one bit up to about 450 µm apart)
 before any further change of the lane pipeline.
+
+Sign-off
+--------
+
+The record run (``--record`` with ``--only size,bench,placement,slack,power,exceptions,constrained,routing``)
+ran as the last step of ``make signoff`` at 35bda91 and wrote ``runs/signoff.csv``, committed at
+6cc3f72. The release run (``signoff run signoff/silverbell_eq.toml -D build=build/flow -j 12
+--release``) was started by hand in the same clone at 6cc3f72 and ended::
+
+    FAIL  electrical   13 of 19 items passed
+            fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_fabric_clk/X 11 (at most 8)
+    FAIL  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.40063 ns (at least 0), ...energy_select[0]$_DFF_PN0_/Q
+            to ...stage5_saturated[3]$_DFF_PN0_/D; 10 of 14242 endpoints miss, by 0.5589
+    FAIL  mutants      1 of 2 items passed
+            fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+    ERROR lvs          5 of 6 items passed
+            error run: magic exited with -11: Switching to BOX tool.
+    PASS  record       17 of 17 items passed
+    SIGNOFF FAIL silverbell_eq (not signed off): 26 passed; failed: mutants, lvs, slack, electrical
+
+The fanout item fails the same way in both modes and at all three corners. Antenna diodes count as
+capacitance and not as fanout, so the leaf net with three diodes passes. The extractor stopped
+before its first command had read the layout, while the DRC decks and the mutants ran beside it; run
+Q's layout, streamed by the same scripts, passed LVS.

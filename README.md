@@ -19,9 +19,9 @@ the clone moved to 4816a58 before the routed repair (the only change to the flow
 to 35bda91 after the views check had stopped on the old pin table, and make reran only the stages
 whose inputs had changed. Its release run (`signoff run --release` at 6cc3f72) gave SIGNOFF FAIL
 on setup at slow (-0.401 ns on 10 endpoints), one clock buffer over the fanout limit
-(`clkbuf_0_fabric_clk`, 11 loads against 8) and the control-logic mutants (13 of 20). Routing, DRC,
-LVS, antennas, hold, IR drop, the clocks, typical setup and recovery pass, and release 1.0's slew
-miss is gone. The project's clock report fails: `core_clk` spreads over 0.397 ns at slow against
+(`clkbuf_0_fabric_clk`, 11 loads against 8), the control-logic mutants (13 of 20) and LVS, whose
+extractor crashed before it had read the layout. Routing, DRC, antennas, hold, IR drop, the clocks,
+typical setup, recovery and `record` pass, and release 1.0's slew miss is gone. The project's clock report fails: `core_clk` spreads over 0.397 ns at slow against
 0.30 ns (run Q 0.835 ns). Each open item stands in `signoff/pending` with its figure and cause.
 Release 1.0 (bd8f1c7, run Q) stays buildable and is not signed off either.
 
