@@ -577,9 +577,8 @@ the models as pins without arcs.
    * - Layout
      - Run T's sign-off release run: routing and antennas pass, and DRC passes on the KLayout deck
        that sign-off runs, with the SRAMs as black boxes, so these results rest on the kit's SRAM
-       abstracts. LVS gave no result on run T because magic exited with -11 during extraction. LVS
-       passed on run Q, with the SRAMs as black boxes.
-     - LVS of run T, density and the kit's extra rules.
+       abstracts. LVS passes on run T with the SRAMs as black boxes.
+     - Density and the kit's extra rules.
 
 Every check of ``make views`` fails its run when a view is wrong, and each was seen to fail on a
 copy of run M's views with one fault planted, such as an obstruction in the keep-out, a layer left

@@ -218,7 +218,8 @@ Sign-off
 The record run (``--record`` with ``--only size,bench,placement,slack,power,exceptions,constrained,routing``)
 ran as the last step of ``make signoff`` at 35bda91 and wrote ``runs/signoff.csv``, committed at
 6cc3f72. The release run (``signoff run signoff/silverbell_eq.toml -D build=build/flow -j 12
---release``) was started by hand in the same clone at 6cc3f72 and ended::
+--release``) was started by hand in the same clone at 6cc3f72, with ``HOME`` pointing at an empty
+folder, and ended::
 
     FAIL  electrical   13 of 19 items passed
             fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_fabric_clk/X 11 (at most 8)
@@ -227,12 +228,16 @@ ran as the last step of ``make signoff`` at 35bda91 and wrote ``runs/signoff.csv
             to ...stage5_saturated[3]$_DFF_PN0_/D; 10 of 14242 endpoints miss, by 0.5589
     FAIL  mutants      1 of 2 items passed
             fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
-    ERROR lvs          5 of 6 items passed
-            error run: magic exited with -11: Switching to BOX tool.
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
     PASS  record       17 of 17 items passed
-    SIGNOFF FAIL silverbell_eq (not signed off): 26 passed; failed: mutants, lvs, slack, electrical
+    SIGNOFF FAIL silverbell_eq (not signed off): 27 passed; failed: mutants, slack, electrical
 
 The fanout item fails the same way in both modes and at all three corners. Antenna diodes count as
-capacitance and not as fanout, so the leaf net with three diodes passes. The extractor stopped
-before its first command had read the layout, while the DRC decks and the mutants ran beside it; run
-Q's layout, streamed by the same scripts, passed LVS.
+capacitance and not as fanout, so the leaf net with three diodes passes.
+
+A first release run on the same commit had been started with ``HOME`` unset. Its LVS extractor
+stopped with signal 11 before reading the layout, and so did a run of the LVS check alone; magic
+stops the same way on a script that only prints a line when ``HOME`` is unset, and runs it with an
+empty ``HOME``. Every other group of that run gave the result above. The verdict of release 1.1 is
+the second run's.
