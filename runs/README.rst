@@ -423,6 +423,26 @@ tree with placement parasitics, and H has global-route parasitics.
      - sign-off routing passes
      - 1,468,987
      - closure_T
+   * - S (scratch)
+     - 4816a58's routed repair on run S's routed database, three and two threads
+     - routed repair: setup step with and without buffer removal
+     - -1.40 routed; with removal the repair stopped at its first move (GRT-0013); without it -2.56 to -0.49 on the repair's estimate
+     - -18.26 on the estimate
+     - not recorded
+     - none
+     - antenna round stopped on congested guides (DRT-0352), database kept from before it
+     - not recorded
+     - closure_T
+   * - T (scratch)
+     - run T's routed repair, two threads, not landed
+     - a setup repair after the last electrical pass: sizing alone, and sizing with buffering
+     - -0.401 to -0.395 (sizing), -0.511 (with buffering), on the repair's estimate
+     - -0.4 and -0.5 on the estimate
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - closure_T
    * - U
      - stage move of the lanes' combine (RTL not landed), scratch folder, three threads, tie-cell margin raised to 25 um for the pilot only
      - detailed placement

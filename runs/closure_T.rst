@@ -233,7 +233,7 @@ folder, and ended::
     PASS  record       17 of 17 items passed
     SIGNOFF FAIL silverbell_eq (not signed off): 27 passed; failed: mutants, slack, electrical
 
-The fanout item fails the same way in both modes and at all three corners. Antenna diodes count as
+The worst setup and hold paths are in ``runs/paths_T.rst``. The fanout item fails the same way in both modes and at all three corners. Antenna diodes count as
 capacitance and not as fanout, so the leaf net with three diodes passes.
 
 A first release run on the same commit had been started with ``HOME`` unset. Its LVS extractor

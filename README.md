@@ -65,7 +65,7 @@ placement and global-route parasitics are estimates.
 
 Run T is `make signoff THREADS=12` in a clean clone with an empty build folder; its stages, the
 views and their check, and the routed checks ran in that make, and the sign-off runs were started by
-hand in the same clone (`runs/closure_T.rst`). Release 1.0's figures (run Q, bd8f1c7) are in
+hand in the same clone (`runs/closure_T.rst`). The worst setup and hold paths of run T's release run are in `runs/paths_T.rst`. Release 1.0's figures (run Q, bd8f1c7) are in
 `runs/closure_Q.rst` and its worst paths in `runs/paths_Q.rst`; older figures name their own run and
 commit.
 
