@@ -26,6 +26,9 @@ set sdc_flow $sdc_func
 set abc_delay_ps 7500
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6
+# registers kept apart from their equals, by the flat wire that they drive: each lane's copy of the
+# point energies, so that every lane's metric selection reads registers in its own columns
+set keep_registers {u_trellis.u_control.point_energy}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}

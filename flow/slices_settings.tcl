@@ -69,6 +69,7 @@ set slice_lane_stages {
     u_trellis.gen_lane[%L].u_lane.gen_metric[*].u_metric.point_im[]
     u_trellis.gen_lane[%L].u_lane.gen_metric[*].u_metric.magnitude_*[]
     u_trellis.gen_lane[%L].u_lane.gen_metric[*].u_metric.energy_select[]
+    u_trellis.gen_lane[%L].u_lane.gen_metric[*].u_metric.point_energy[]
     u_trellis.gen_lane[%L].u_lane.stage4_metric[]
     u_trellis.gen_lane[%L].u_lane.stage4_history[]
   }

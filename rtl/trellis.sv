@@ -40,7 +40,7 @@ module trellis #(
   logic [1:0] reliability_shift;
   logic [28:0] tap_energy;
   logic [30:0] energy_triple;
-  logic [33:0] point_energy [5];
+  logic [33:0] point_energy [LANES][5];
   logic signed [13:0] sample_re [2];
   logic signed [13:0] sample_im [2];
   logic [3:1] tap_enable;
@@ -123,7 +123,7 @@ module trellis #(
       .modulation       (modulation),
       .energy           (tap_energy),
       .energy_triple    (energy_triple),
-      .point_energy     (point_energy),
+      .point_energy     (point_energy[lane]),
       .candidate        (lane_candidate),
       .point            (lane_point),
       .history          (history[lane])

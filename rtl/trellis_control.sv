@@ -36,7 +36,7 @@ module trellis_control #(
   output logic [1:0]         reliability_shift,
   output logic [28:0]        tap_energy,
   output logic [30:0]        energy_triple,
-  output logic [33:0]        point_energy [5],
+  output logic [33:0]        point_energy [LANES][5],
 
   output logic signed [13:0] sample_re [2],
   output logic signed [13:0] sample_im [2],
@@ -104,24 +104,39 @@ module trellis_control #(
     end
   end
 
-  // E times 3, and E times the point energies 2, 10, 18, 26 and 34 plus the rounding half of a metric
+  // E times 3, and E times the point energies 2, 10, 18, 26 and 34 plus the rounding half of a metric.
+  // Each lane gets its own copy of the point energies, equal in every cycle, so that the lane's metric
+  // selection reads registers placed in its own stage columns: with one copy shared by two lanes, lane 0's
+  // selection sat beside the copy in lane 1's rows and its worst path ran about 1,400 um of wire in one
+  // cycle (run T, setup at slow -0.401 ns). Synthesis keeps the copies apart (keep_registers in the
+  // flow's settings).
   logic [33:0] energy_wide;
+  logic [33:0] point_energy_next [5];
 
   assign energy_wide = 34'(tap_energy);
+  assign point_energy_next[0] = (energy_wide << 1) + 34'd2;
+  assign point_energy_next[1] = (energy_wide << 3) + (energy_wide << 1) + 34'd2;
+  assign point_energy_next[2] = (energy_wide << 4) + (energy_wide << 1) + 34'd2;
+  assign point_energy_next[3] = (energy_wide << 4) + (energy_wide << 3) + (energy_wide << 1) + 34'd2;
+  assign point_energy_next[4] = (energy_wide << 5) + (energy_wide << 1) + 34'd2;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       energy_triple <= '0;
-      for (int index = 0; index < 5; index++) begin
-        point_energy[index] <= '0;
-      end
     end else begin
       energy_triple <= 31'(energy_wide + (energy_wide << 1));
-      point_energy[0] <= (energy_wide << 1) + 34'd2;
-      point_energy[1] <= (energy_wide << 3) + (energy_wide << 1) + 34'd2;
-      point_energy[2] <= (energy_wide << 4) + (energy_wide << 1) + 34'd2;
-      point_energy[3] <= (energy_wide << 4) + (energy_wide << 3) + (energy_wide << 1) + 34'd2;
-      point_energy[4] <= (energy_wide << 5) + (energy_wide << 1) + 34'd2;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_point_energy
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        for (int index = 0; index < 5; index++) begin
+          point_energy[lane][index] <= '0;
+        end
+      end else begin
+        point_energy[lane] <= point_energy_next;
+      end
     end
   end
 

@@ -66,18 +66,62 @@ proc clock_nets_below {net} {
 # a chain of balance buffers in front of one clock input, placed at its cell
 proc pad_clock_input {iterm buffers count} {
   upvar $count inserted
+  pad_clock_group [list $iterm] $buffers inserted
+}
+
+# a chain of balance buffers in front of a group of clock inputs on one net, placed at their centre:
+# each insertion puts a buffer between the group and what drives it
+proc pad_clock_group {iterms buffers count} {
+  upvar $count inserted
   global clock_balance_buffer
-  set inst [$iterm getInst]
+  if {$buffers == 0} {
+    return
+  }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$inst getLocation] x y
+  set pins {}
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [[$iterm getInst] getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set location [list [expr {$sx / [llength $iterms] / $dbu}] [expr {$sy / [llength $iterms] / $dbu}]]
   for {set i 0} {$i < $buffers} {incr i} {
     set name clock_balance_$inserted
-    insert_buffer -buffer_cell $clock_balance_buffer \
-      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    insert_buffer -buffer_cell $clock_balance_buffer -load_pins $pins -location $location \
       -buffer_name $name -net_name ${name}_net
-    [$iterm getNet] setSigType CLOCK
+    [[lindex $iterms 0] getNet] setSigType CLOCK
     incr inserted
+  }
+}
+
+# registers straight on one tree net that need padding share a chain: the sinks that need k buffers
+# hang on its k-th buffer, so that the net keeps within the kit's fanout limit of 8 (run T: nine
+# registers on the fabric_clk root net, each with a chain of its own, gave its root buffer 11 loads)
+proc pad_clock_sinks {needs count} {
+  upvar $count inserted
+  global clock_balance_group
+  set needs [lsort -integer -index 1 $needs]
+  set added 0
+  while {[llength $needs] > 0} {
+    set group [lrange $needs 0 [expr {$clock_balance_group - 1}]]
+    set needs [lrange $needs $clock_balance_group end]
+    # the group's chain: each step takes the sinks that still need more
+    set done 0
+    while {[llength $group] > 0} {
+      set step [expr {[lindex $group 0 1] - $done}]
+      pad_clock_group [lmap entry $group {lindex $entry 0}] $step inserted
+      set done [lindex $group 0 1]
+      set rest {}
+      foreach entry $group {
+        if {[lindex $entry 1] > $done} {
+          lappend rest $entry
+        }
+      }
+      set group $rest
+    }
   }
 }
 
@@ -96,12 +140,16 @@ proc balance_below {net target step added latest count} {
     balance_below $output $target $step [expr {$added + $buffers * $step}] arrivals inserted
   }
 
-  # registers straight on a tree net, each on its own, from their arrivals before this pass
+  # registers straight on a tree net, from their arrivals before this pass, sharing chains
+  set needs {}
   foreach iterm [clock_sinks $net] {
     set arrival [dict get $arrivals [$iterm getInst]/[[$iterm getMTerm] getName]]
     set buffers [expr {max(0, int(floor(($target - $arrival - $added) / $step)))}]
-    pad_clock_input $iterm $buffers inserted
+    if {$buffers > 0} {
+      lappend needs [list $iterm $buffers]
+    }
   }
+  pad_clock_sinks $needs inserted
 }
 
 # register arrivals of the clock at its port, sorted
@@ -133,4 +181,30 @@ proc balance_clock {clock_port target step} {
   puts [format "clock balance: %s, %d buffers toward %.3f ns, registers %.3f to %.3f ns before" \
     $clock_port $inserted $target [lindex $arrivals 0] [lindex $arrivals end]]
   return $inserted
+}
+
+# clock nets whose loads, antenna diodes aside, pass the kit's fanout limit: one line each, and the count
+proc clock_fanout_misses {limit report} {
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      lappend misses [format "%s %d" [$net getName] $loads]
+    }
+  }
+  set handle [open $report w]
+  puts $handle "clock nets over a fanout of $limit: [llength $misses]"
+  foreach line $misses {
+    puts $handle $line
+  }
+  close $handle
+  return [llength $misses]
 }

@@ -67,4 +67,9 @@ report_worst_slack -min
 report_tns
 report_design_area
 
+# the balance and slew repairs add loads to tree nets, so the tree stops here if any clock net drives
+# more than the kit's fanout limit
+if {[clock_fanout_misses $clock_fanout_limit $build/reports/4_cts_clock_fanout.rpt] > 0} {
+  error "clock nets over the fanout limit, see $build/reports/4_cts_clock_fanout.rpt"
+}
 write_db $build/4_cts.odb

@@ -25,6 +25,17 @@ foreach lib $slow_libs {
 read_slang --threads $::env(THREADS) --top $top -G LANES=$::env(LANES) {*}$include_args {*}$files
 hierarchy -check -top $top
 
+# registers that flat synthesis would merge with their equals are kept apart: their cells, found
+# from the wire that they drive in the flat design that read_slang gives, get the keep attribute,
+# which the merge pass respects
+yosys proc
+foreach wire $keep_registers {
+  select -set kept $top/w:$wire %ci1 $top/t:*dff* %i
+  select -assert-min 1 @kept
+  setattr -set keep 1 @kept
+  select -count @kept
+}
+
 # generic synthesis, flat
 synth -top $top -flatten -noabc -run :fine
 
