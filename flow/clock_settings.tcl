@@ -23,9 +23,8 @@ set clock_balance_buffer sg13g2_buf_2
 set clock_balance_step 0.15
 set clock_balance_quantile 1.0
 set clock_balance_passes 4
-# registers padded on one tree net share chains of at most this many, so that with the chain's next
-# buffer no balance buffer, and no tree net, drives more than the kit's fanout limit
-set clock_balance_group 7
+# no clock net may drive more than the kit's fanout limit: the tree stage splits any that the builder
+# leaves over it, and stops if one remains after the balance
 set clock_fanout_limit 8
 
 # setup read 0.6 to 1 ns worse on the global routes than after the tree (runs G2 and H2), and repair

@@ -66,62 +66,18 @@ proc clock_nets_below {net} {
 # a chain of balance buffers in front of one clock input, placed at its cell
 proc pad_clock_input {iterm buffers count} {
   upvar $count inserted
-  pad_clock_group [list $iterm] $buffers inserted
-}
-
-# a chain of balance buffers in front of a group of clock inputs on one net, placed at their centre:
-# each insertion puts a buffer between the group and what drives it
-proc pad_clock_group {iterms buffers count} {
-  upvar $count inserted
   global clock_balance_buffer
-  if {$buffers == 0} {
-    return
-  }
+  set inst [$iterm getInst]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set pins {}
-  set sx 0.0
-  set sy 0.0
-  foreach iterm $iterms {
-    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    lassign [[$iterm getInst] getLocation] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  set location [list [expr {$sx / [llength $iterms] / $dbu}] [expr {$sy / [llength $iterms] / $dbu}]]
+  lassign [$inst getLocation] x y
   for {set i 0} {$i < $buffers} {incr i} {
     set name clock_balance_$inserted
-    insert_buffer -buffer_cell $clock_balance_buffer -load_pins $pins -location $location \
+    insert_buffer -buffer_cell $clock_balance_buffer \
+      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name $name -net_name ${name}_net
-    [[lindex $iterms 0] getNet] setSigType CLOCK
+    [$iterm getNet] setSigType CLOCK
     incr inserted
-  }
-}
-
-# registers straight on one tree net that need padding share a chain: the sinks that need k buffers
-# hang on its k-th buffer, so that the net keeps within the kit's fanout limit of 8 (run T: nine
-# registers on the fabric_clk root net, each with a chain of its own, gave its root buffer 11 loads)
-proc pad_clock_sinks {needs count} {
-  upvar $count inserted
-  global clock_balance_group
-  set needs [lsort -integer -index 1 $needs]
-  set added 0
-  while {[llength $needs] > 0} {
-    set group [lrange $needs 0 [expr {$clock_balance_group - 1}]]
-    set needs [lrange $needs $clock_balance_group end]
-    # the group's chain: each step takes the sinks that still need more
-    set done 0
-    while {[llength $group] > 0} {
-      set step [expr {[lindex $group 0 1] - $done}]
-      pad_clock_group [lmap entry $group {lindex $entry 0}] $step inserted
-      set done [lindex $group 0 1]
-      set rest {}
-      foreach entry $group {
-        if {[lindex $entry 1] > $done} {
-          lappend rest $entry
-        }
-      }
-      set group $rest
-    }
   }
 }
 
@@ -140,16 +96,12 @@ proc balance_below {net target step added latest count} {
     balance_below $output $target $step [expr {$added + $buffers * $step}] arrivals inserted
   }
 
-  # registers straight on a tree net, from their arrivals before this pass, sharing chains
-  set needs {}
+  # registers straight on a tree net, each on its own, from their arrivals before this pass
   foreach iterm [clock_sinks $net] {
     set arrival [dict get $arrivals [$iterm getInst]/[[$iterm getMTerm] getName]]
     set buffers [expr {max(0, int(floor(($target - $arrival - $added) / $step)))}]
-    if {$buffers > 0} {
-      lappend needs [list $iterm $buffers]
-    }
+    pad_clock_input $iterm $buffers inserted
   }
-  pad_clock_sinks $needs inserted
 }
 
 # register arrivals of the clock at its port, sorted
@@ -181,6 +133,62 @@ proc balance_clock {clock_port target step} {
   puts [format "clock balance: %s, %d buffers toward %.3f ns, registers %.3f to %.3f ns before" \
     $clock_port $inserted $target [lindex $arrivals 0] [lindex $arrivals end]]
   return $inserted
+}
+
+# the tree builder can leave a net with more loads than the kit's fanout limit (run T: its fabric_clk
+# root net drove 11 subtrees), so the loads of such a net are split, along the longer side of their
+# spread, into groups behind buffers of their own at each group's centre, before the slew repair and
+# the arrival balance, which then count the new level
+proc split_clock_fanout {limit buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set splits {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] > $limit} {
+      lappend splits [list $net $loads]
+    }
+  }
+  set index 0
+  foreach split $splits {
+    lassign $split net loads
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set count [llength $loads]
+    for {set first 0} {$first < $count} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach load $group {
+        lassign $load iterm x y
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set location [list [expr {$sx / [llength $group] / $dbu}] [expr {$sy / [llength $group] / $dbu}]]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
+        -buffer_name clock_split_$index -net_name clock_split_net_$index
+      [[lindex $group 0 0] getNet] setSigType CLOCK
+      incr index
+    }
+    puts [format "clock fanout: %s, %d loads split into %d groups" [$net getName] $count $groups]
+  }
+  puts "clock fanout: [llength $splits] nets split"
+  return [llength $splits]
 }
 
 # clock nets whose loads, antenna diodes aside, pass the kit's fanout limit: one line each, and the count

@@ -18,6 +18,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+split_clock_fanout $clock_fanout_limit $cts_root_buffer
 detailed_placement
 estimate_parasitics -placement
 foreach round {1 2} {
