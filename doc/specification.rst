@@ -529,6 +529,11 @@ at digit 6), and its magnitude in the energy to 8191, so the check runs beside t
 adds one gate to the cycle. Cycle 2 stops one carry-save level short of two rows, and cycle 3 adds
 the three rows.
 
+The trellis control registers the point energies (E times 2, 10, 18, 26 and 34, with the rounding
+half of a metric) once a burst, in one copy for each lane. Each lane's branch metrics then read
+registers in the lane's own fourth-stage columns. With one shared copy, lane 0's selection was placed
+beside the copy in lane 1's rows, and its path from cycle 4 to cycle 5 ran about 1,400 µm of wire.
+
 With two lanes the 16 states issue in cycles 0 to 7, and the last write-back lands in cycle 15, so
 the step takes 16 cycles. Multipliers that do not fit one cycle at the slow corner with scan flops
 are split into partial products and a final adder. No multicycle path is used in the core.
@@ -808,11 +813,18 @@ are built as follows.
      - 400 µm along long branches
    * - Layers
      - Metal4 and Metal5, which have a quarter of the lower layers' resistance
+   * - Fanout
+     - A net that the builder leaves with more than 8 loads is split into groups behind buffers of
+       their own, before the balance
    * - Latency balance
      - Delay buffers ahead of the faster of the gated and ungated trees, so that their sinks meet
    * - Arrival balance
      - After the tree, in each clock, every subtree whose latest sink arrives early by 0.15 ns or more at slow gets
        that many sg13g2_buf_2 ahead of it, from the root down, toward the latest register arrival
+   * - Useful skew
+     - In the routed repair, a register that misses setup on the extraction gets sg13g2_buf_2 on its
+       clock pin, 0.10 ns each, where its outgoing paths and its data input's hold keep 0.05 ns
+       beyond the added delay
 
 The tree builder places each clock gate at its sinks, but it balances the gated trees against the
 ungated one by whole levels, and the register arrivals of run Q's tree spread over 0.64 ns at slow

@@ -72,8 +72,17 @@ foreach net [$block getNets] {
   }
 }
 
+# the global routes' estimate serves the nets that the repair changes, and the extracted parasitics
+# every other net. With parasitics from the SPEF alone the repair could not buffer a net (RSZ-0075)
+# and stopped at -1.02 ns (run L). A placement estimate conflicts with the incremental global route,
+# and any estimate with the clock sinks' moves above (EST-0104), so it comes after them.
+estimate_parasitics -global_routing
+read_corner_spefs [file rootname $::env(ECO_INPUT)].spef
+
 # useful skew: a register that misses setup on the extraction, whose own outgoing paths and input
-# hold have room, takes its clock later through a chain of buffers on its clock pin. Run V's lanes'
+# hold have room, takes its clock later through a chain of buffers on its clock pin. It comes after
+# the estimate, which stops on a net that insert_buffer has made (EST-0005), and the repairs below
+# route and estimate the new nets. Run V's lanes'
 # second stage missed by up to 0.24 ns after the tree, with its clock 0.22 ns earlier than the first
 # stage's, while the third stage's paths had about 1 ns to spare (run T)
 set skewed 0
@@ -112,20 +121,6 @@ foreach miss $misses {
   incr skewed
 }
 puts "eco: skew: $skewed registers take a later clock"
-
-# the incremental global route keeps no route for a net that insert_buffer makes, which the estimate
-# below then stops on (EST-0005), so the new nets are routed globally before it
-if {$skewed > 0} {
-  global_route -end_incremental -allow_congestion
-  global_route -start_incremental
-}
-
-# the global routes' estimate serves the nets that the repair changes, and the extracted parasitics
-# every other net. With parasitics from the SPEF alone the repair could not buffer a net (RSZ-0075)
-# and stopped at -1.02 ns (run L). A placement estimate conflicts with the incremental global route,
-# and any estimate with the clock sinks' moves above (EST-0104), so it comes after them.
-estimate_parasitics -global_routing
-read_corner_spefs [file rootname $::env(ECO_INPUT)].spef
 
 # slew and capacitance first (run I2: 79 slew and 9 capacitance misses after routing), then setup
 # with a margin, since two SRAM address pins missed the slew limit by 14% after run N's routed repair
