@@ -14,10 +14,9 @@ set eco_electrical_margin 20
 set electrical_input_slew 0.5
 set electrical_input_buffer sg13g2_buf_8
 
-# useful skew on the routed database: each buffer of the chain on a register's clock pin counts as
-# this much delay at slow (an sg13g2_buf_2 into one clock pin took 0.10 to 0.12 ns), the register's
-# outgoing paths and input hold must keep this margin beyond the delay, and a register takes at most
-# this many buffers
+# useful skew in the last repair: each sg13g2_buf_2 of the chain on a register's clock pin is counted
+# as this much delay at slow, the register's outgoing paths and data input hold must keep this margin
+# beyond the delay, and a register takes at most this many buffers
 set skew_margin 0.05
 set skew_step 0.10
 set skew_max_buffers 8

@@ -79,49 +79,6 @@ foreach net [$block getNets] {
 estimate_parasitics -global_routing
 read_corner_spefs [file rootname $::env(ECO_INPUT)].spef
 
-# useful skew: a register that misses setup on the extraction, whose own outgoing paths and input
-# hold have room, takes its clock later through a chain of buffers on its clock pin. It comes after
-# the estimate, which stops on a net that insert_buffer has made (EST-0005), and the repairs below
-# route and estimate the new nets. Run V's lanes'
-# second stage missed by up to 0.24 ns after the tree, with its clock 0.22 ns earlier than the first
-# stage's, while the third stage's paths had about 1 ns to spare (run T)
-set skewed 0
-set dbu [$block getDbUnitsPerMicron]
-set misses {}
-foreach path [find_timing_paths -path_delay max -group_path_count $skew_max_registers -endpoint_path_count 1 -slack_max 0.0] {
-  lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-}
-foreach miss $misses {
-  lassign $miss endpoint slack
-  set pin [get_pins $endpoint]
-  if {[get_property $pin lib_pin_name] ne "D"} {
-    continue
-  }
-  set cell [get_cells -of_objects $pin]
-  set name [get_full_name $cell]
-  set need [expr {$skew_margin - $slack}]
-  set outgoing [get_property [get_pins $name/Q] slack_max]
-  set hold [get_property $pin slack_min]
-  set buffers [expr {int(ceil($need / $skew_step))}]
-  if {$outgoing < $need + $skew_margin || $hold < $need + $skew_margin || $buffers > $skew_max_buffers} {
-    puts [format "eco: skew: %s misses by %.3f ns, outgoing %.3f ns, hold %.3f ns, left" $name [expr {-$slack}] $outgoing $hold]
-    continue
-  }
-  set inst [sta::sta_to_db_inst $cell]
-  set clock_net [[$inst findITerm CLK] getNet]
-  lassign [$inst getLocation] x y
-  for {set i 0} {$i < $buffers} {incr i} {
-    insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $name/CLK] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clock_skew_${skewed}_$i -net_name clock_skew_net_${skewed}_$i
-    [[$inst findITerm CLK] getNet] setSigType CLOCK
-  }
-  dict set rewired [$clock_net getName] $clock_net
-  puts [format "eco: skew: %s misses by %.3f ns, outgoing %.3f ns, hold %.3f ns, %d buffers on its clock" $name [expr {-$slack}] $outgoing $hold $buffers]
-  incr skewed
-}
-puts "eco: skew: $skewed registers take a later clock"
-
 # slew and capacitance first (run I2: 79 slew and 9 capacitance misses after routing), then setup
 # with a margin, since two SRAM address pins missed the slew limit by 14% after run N's routed repair
 # a pass's fanout repair splits nets that antenna diodes load, and only the next pass sees the slew of a

@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/scripts/routing.tcl
+source flow/scripts/repair.tcl
 source flow/clock_settings.tcl
 source flow/route_settings.tcl
 source flow/finish_settings.tcl
@@ -15,7 +16,37 @@ read_corner_spefs $build/5_3_eco.spef
 report_check_types -max_slew -max_capacitance -violators > $build/reports/5_4_electrical_before.rpt
 set misses [electrical_misses]
 puts "electrical: $misses slew and capacitance misses on the routed repair's extraction"
-if {$misses == 0} {
+
+# useful skew: a register that still misses setup on the routed repair's extraction, whose own outgoing
+# paths and data input hold have room, takes its clock later through a chain of buffers on its clock
+# pin. Run V's lanes' second stage missed by up to 0.40 ns once routed, while its third-stage paths
+# had 1.7 ns or more to spare
+set skews {}
+set endpoints {}
+foreach path [find_timing_paths -path_delay max -group_path_count $skew_max_registers -endpoint_path_count 1 -slack_max 0.0] {
+  lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach endpoint $endpoints {
+  lassign $endpoint pin_name slack
+  set pin [get_pins $pin_name]
+  if {[get_property $pin lib_pin_name] ne "D"} {
+    continue
+  }
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set need [expr {$skew_margin - $slack}]
+  set outgoing [get_property [get_pins $name/Q] slack_max]
+  set hold [get_property $pin slack_min]
+  set buffers [expr {int(ceil($need / $skew_step))}]
+  set line [format "electrical: skew: %s misses by %.3f ns, outgoing %.3f ns, hold %.3f ns" $name [expr {-$slack}] $outgoing $hold]
+  if {$outgoing < $need + $skew_margin || $hold < $need + $skew_margin || $buffers > $skew_max_buffers} {
+    puts "$line, left"
+    continue
+  }
+  puts "$line, $buffers buffers on its clock"
+  lappend skews [list $name $buffers]
+}
+puts "electrical: skew: [llength $skews] registers take a later clock"
+if {$misses == 0 && [llength $skews] == 0} {
   write_db $build/5_4_electrical.odb
   exit
 }
@@ -27,6 +58,30 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
 read_corner_spefs $build/5_3_eco.spef
+
+# skew chains, placed at their registers, then hold repair for the paths into them
+set rewired [dict create]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach skew $skews {
+  lassign $skew name buffers
+  set inst [$block findInst $name]
+  set clock_net [[$inst findITerm CLK] getNet]
+  dict set rewired [$clock_net getName] $clock_net
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < $buffers} {incr i} {
+    insert_buffer -buffer_cell $clock_balance_buffer -load_pins [get_pins $name/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_skew_${index}_$i -net_name clock_skew_net_${index}_$i
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+  }
+  incr index
+}
+if {[llength $skews] > 0} {
+  repair_hold_with_scan
+  set misses [electrical_misses]
+}
+
 for {set pass 1} {$pass <= 3 && $misses > 0} {incr pass} {
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin \
     -max_utilization $repair_max_utilization
@@ -60,4 +115,4 @@ if {$misses > 0} {
   puts "electrical: $misses misses after $index input buffers"
 }
 
-route_changed 5_4_electrical electrical $before [dict create]
+route_changed 5_4_electrical electrical $before $rewired
