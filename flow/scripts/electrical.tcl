@@ -65,7 +65,7 @@ set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach skew $skews {
   lassign $skew name buffers
-  set inst [$block findInst $name]
+  set inst [sta::sta_to_db_inst [get_cells $name]]
   set clock_net [[$inst findITerm CLK] getNet]
   dict set rewired [$clock_net getName] $clock_net
   lassign [$inst getLocation] x y
