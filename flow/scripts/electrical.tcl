@@ -35,7 +35,24 @@ foreach endpoint $endpoints {
   set name [get_full_name [get_cells -of_objects $pin]]
   set need [expr {$skew_margin - $slack}]
   set outgoing [get_property [get_pins $name/Q] slack_max]
-  set hold [get_property $pin slack_min]
+  # hold counts the paths from other registers: the register's own loop through its enable moves with
+  # its clock (run V: tap_re[6] held at 0.333 ns by its own loop alone)
+  set hold_paths {}
+  foreach hold_path [find_timing_paths -path_delay min -to $pin -group_path_count 20 -endpoint_path_count 20] {
+    lappend hold_paths [list [get_full_name [get_property $hold_path startpoint]] [get_property $hold_path slack]]
+  }
+  set hold 1.0e9
+  set bound -1.0e9
+  foreach hold_path $hold_paths {
+    lassign $hold_path start hold_slack
+    set bound [expr {max($bound, $hold_slack)}]
+    if {[string first "$name/" $start] != 0} {
+      set hold [expr {min($hold, $hold_slack)}]
+    }
+  }
+  if {$hold == 1.0e9 && [llength $hold_paths] == 20} {
+    set hold $bound
+  }
   set buffers [expr {int(ceil($need / $skew_step))}]
   set line [format "electrical: skew: %s misses by %.3f ns, outgoing %.3f ns, hold %.3f ns" $name [expr {-$slack}] $outgoing $hold]
   if {$outgoing < $need + $skew_margin || $hold < $need + $skew_margin || $buffers > $skew_max_buffers} {
