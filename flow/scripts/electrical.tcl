@@ -53,9 +53,12 @@ foreach endpoint $endpoints {
   if {$hold == 1.0e9 && [llength $hold_paths] == 20} {
     set hold $bound
   }
-  set buffers [expr {int(ceil($need / $skew_step))}]
+  # as many buffers as the miss needs at their least delay, and no more than the outgoing paths and
+  # the hold allow at their most
+  set room [expr {min($outgoing, $hold) - $skew_margin}]
+  set buffers [expr {min(int(ceil($need / $skew_step)), int(floor($room / $skew_step_max)), $skew_max_buffers)}]
   set line [format "electrical: skew: %s misses by %.3f ns, outgoing %.3f ns, hold %.3f ns" $name [expr {-$slack}] $outgoing $hold]
-  if {$outgoing < $need + $skew_margin || $hold < $need + $skew_margin || $buffers > $skew_max_buffers} {
+  if {$buffers < 1} {
     puts "$line, left"
     continue
   }
