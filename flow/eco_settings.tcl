@@ -14,12 +14,10 @@ set eco_electrical_margin 20
 set electrical_input_slew 0.5
 set electrical_input_buffer sg13g2_buf_8
 
-# useful skew in the last repair: a register takes as many sg13g2_buf_2 on its clock pin as its miss
-# needs at the least delay of one (0.10 ns at slow), and no more than its outgoing paths and the hold of
-# its data input allow, less a margin, at the most delay of one. On run V, four buffers counted as 0.40
-# ns added 0.44 ns and left tap_im[13]'s outgoing path 0.05 ns short
+# useful skew in the last repair: each sg13g2_buf_2 of the chain on a register's clock pin is counted
+# as this much delay at slow, the register's outgoing paths and data input hold must keep this margin
+# beyond the delay, and a register takes at most this many buffers
 set skew_margin 0.05
 set skew_step 0.10
-set skew_step_max 0.12
 set skew_max_buffers 8
 set skew_max_registers 200

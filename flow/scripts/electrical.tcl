@@ -21,6 +21,10 @@ puts "electrical: $misses slew and capacitance misses on the routed repair's ext
 # paths and data input hold have room, takes its clock later through a chain of buffers on its clock
 # pin. Run V's lanes' second stage missed by up to 0.40 ns once routed, while its third-stage paths
 # had 1.7 ns or more to spare
+# each buffer counts as 0.10 ns toward the miss (skew_step) and as this much against the room that the
+# outgoing paths and the input hold leave: on run V four buffers counted as 0.40 ns added 0.44 ns and
+# left tap_im[13]'s outgoing path 0.053 ns short
+set skew_step_max 0.12
 set skews {}
 set endpoints {}
 foreach path [find_timing_paths -path_delay max -group_path_count $skew_max_registers -endpoint_path_count 1 -slack_max 0.0] {
