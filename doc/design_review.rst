@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed against the requirements by working concrete failing cases through it:
 budgets, limits, error cases, resets and mode changes. Cases R1 to R9 came from the first review,
-S1 to S4 from a second review of the revised plan, and F1 to F5 from a review of the floorplan
-change that blocks the corners beyond the input pair (run R's placement against run Q's). Runs named ``+test=...`` are runs of the
+S1 to S4 from a second review of the revised plan, F1 to F5 from a review of the floorplan
+change that blocks the corners beyond the input pair (run R's placement against run Q's), and T1 from
+the worst path of release 1.1 (run T). Runs named ``+test=...`` are runs of the
 top-level testbench.
 
 .. list-table::
@@ -155,3 +156,13 @@ top-level testbench.
      - low
      - Open in the text. Redone with the built grid, the drop stays below 3.9 mV against 32.4 mV.
      - Sign-off IR drop of run S
+   * - T1
+     - One register bank of point energies serves both lanes. The placer put it in lane 1's rows, and
+       lane 0's energy selection beside it, so lane 0's path from cycle 4 to cycle 5 ran from its
+       energy select (y = 1,300 µm) down to y = 506 µm and back, about 1,400 µm of wire in one
+       cycle, with an ``sg13g2_nor3_2`` driving 0.15 pF (-0.401 ns at slow, run T).
+     - high
+     - Each lane has its own copy of the point energies, kept apart in synthesis and sliced into the
+       lane's fourth-stage columns.
+     - Locked bench, ``make unit-lane`` and ``make unit-trellis``; run V's release run, whose five
+       worst endpoints at slow are tap registers and the lanes' second stage

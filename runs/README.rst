@@ -453,6 +453,76 @@ tree with placement parasitics, and H has global-route parasitics.
      - not run
      - 1,329,892 after placement
      - closure_T
+   * - V
+     - 468c3dd, clean clone, build folder started empty (a copy of the point energies for each lane)
+     - detailed placement
+     - -0.23
+     - -2.64
+     - 0.10
+     - not run
+     - not run
+     - 1,369,008
+     - closure_V
+   * - V
+     - 0059176 (tree fanout split; clone moved before the stage began)
+     - clock tree, balance and repair
+     - -0.24
+     - -2.63
+     - 0.10
+     - not run
+     - not run
+     - 1,467,830
+     - closure_V
+   * - V
+     - 0059176
+     - global route with repair and diodes
+     - -0.57
+     - -41.21
+     - 0.09
+     - none
+     - not run
+     - 1,476,842
+     - closure_V
+   * - V
+     - 0059176
+     - detailed route with its antenna round, extracted
+     - -0.47
+     - -17.86
+     - 0.03
+     - none
+     - 0 router violations
+     - not recorded
+     - closure_V
+   * - V
+     - 02f9ac0 (routed repair as run T's; two attempts with the skew in it stopped, RSZ-0074 and SIGFPE)
+     - routed repair, extracted
+     - -0.337
+     - not recorded
+     - 0.082 (fast)
+     - none
+     - 0 router violations
+     - 1,480,677
+     - closure_V
+   * - V
+     - d6437e5 (skew in the last repair, 52 registers)
+     - last repair, extracted
+     - -0.053
+     - not recorded
+     - 0.045 (shift, fast)
+     - none
+     - 0 router violations
+     - 1,481,873
+     - closure_V
+   * - V
+     - f008329 (last repair again from the same routed repair; views, routed checks, sign-off release and record runs)
+     - last repair, extracted; sign-off release run
+     - -0.084 (sign-off: -0.084472, 4 endpoints)
+     - -0.149 in all (sign-off)
+     - 0.045 (sign-off, shift, fast)
+     - none
+     - sign-off routing passes
+     - 1,481,777
+     - closure_V
 
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
 design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).

@@ -8,66 +8,68 @@ Python reference model in `model/`.
 
 ![Routed block](runs/route.png)
 
-The picture is the routed design of run T (`runs/closure_T.rst`), release 1.1, on the frozen
-outline: the input pair on the west edge with its 240 um channel and the blocked corner north of it,
-the survivor SRAM column on the east edge under the north-east keep-out, lanes, state bank,
-estimator and front end between them, and TopMetal1 supply straps across the whole block.
+The picture is the routed design of run V (`runs/closure_V.rst`) on the frozen outline: the input
+pair on the west edge with its 240 um channel and the blocked corner north of it, the survivor SRAM
+column on the east edge under the north-east keep-out, lanes, state bank, estimator and front end
+between them, and TopMetal1 supply straps across the whole block.
 
-**The block is not signed off. Release 1.1 is run T at commit 6cc3f72, and it is not signed off.**
-Run T is `make signoff THREADS=12` in a clean clone with an empty build folder, started at c69bc99;
-the clone moved to 4816a58 before the routed repair (the only change to the flow between them), and
-to 35bda91 after the views check had stopped on the old pin table, and make reran only the stages
-whose inputs had changed. Its release run (`signoff run --release` at 6cc3f72) gave SIGNOFF FAIL
-on setup at slow (-0.401 ns on 10 endpoints), one clock buffer over the fanout limit
-(`clkbuf_0_fabric_clk`, 11 loads against 8) and the control-logic mutants (13 of 20), with 27
-groups passing. Routing, DRC, LVS, antennas, hold, IR drop, the clocks, typical setup, recovery and
-`record` pass, and release 1.0's slew miss is gone. The project's clock report fails: `core_clk` spreads over 0.397 ns at slow against
-0.30 ns (run Q 0.835 ns). Each open item stands in `signoff/pending` with its figure and cause.
-Release 1.0 (bd8f1c7, run Q) stays buildable and is not signed off either.
+**The block is not signed off.** The newest build is run V at commit f008329, and it is not a
+release. Run V is `make signoff THREADS=12` in a clean clone with an empty build folder, started at
+468c3dd, with each lane's own copy of the point energies, a clock tree that splits any net over the
+fanout limit, and useful skew in the last repair; the clone moved to 0059176 before the tree stage,
+to 02f9ac0 before the routed repair and to f008329 for the last repair, and make reran only the
+stages whose inputs had changed. Its release run (`signoff run --release` at f008329, started by hand once the GDS stood) gave SIGNOFF
+FAIL: setup at slow -0.084 ns on 4 endpoints (run T -0.401 ns on 10), one pin 0.5 fF over its
+capacitance limit (a register output), a synchronizer's first stage that feeds the scan lockup latch, and the
+control-logic mutants (13 of 20), with 23 groups passing and its comparison of the final netlist with the RTL (`rtl`) still running when this was written. Run T's clock fanout miss is
+gone. Each open item stands in `signoff/pending` with its figure and cause. Releases 1.1 (6cc3f72,
+run T) and 1.0 (bd8f1c7, run Q) stay buildable and neither is signed off.
 
 ## Targets against results
 
-Figures marked run T come from release 1.1: the flow stages and routed checks of its `make signoff`
-and the sign-off run with `--release` at 6cc3f72 (`runs/closure_T.rst`). Its record run
-(`--record` on size, bench, placement, slack, power, constrained, exceptions and routing, at
-35bda91) wrote `runs/signoff.csv`. The flow reads every corner as sign-off does (capacitance 1.12
-times nominal at slow and 0.88 at fast), so its stage figures are on sign-off's scale; figures on
-placement and global-route parasitics are estimates.
+Figures marked run V come from the flow stages of its `make signoff`, the routed checks run by
+`make -k routed-checks` in the same clone, and its sign-off release run at f008329
+(`runs/closure_V.rst`). Its record run (`--record` on size, bench, placement, slack, power,
+constrained, exceptions and routing, at f008329) wrote `runs/signoff.csv`. The flow reads every
+corner as sign-off does (capacitance 1.12 times nominal at slow and 0.88 at fast), so its stage
+figures are on sign-off's scale; figures on placement and global-route parasitics are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | -0.401 ns, 10 endpoints, -0.559 ns in all, from a lane's fourth stage into `stage5_saturated` through an `sg13g2_nor3_2` on a long wire. Stages: -0.09 ns placed, +0.14 ns after the tree, -0.26 ns after repair on the global routes, -0.48 ns routed, -0.685 ns after the routed repair, -0.401 ns after the last electrical repair. Best of six passes: -0.335 ns on 6 endpoints (run P, on nominal repairs) | run T, release run at 6cc3f72 |
-| Core clock, typical corner | setup met | met, 1.601 ns | run T |
-| Recovery, slow corner | met | met, 0.934 ns | run T |
-| Hold, every corner, both modes | met | met; worst 0.073 ns (shift, fast) | run T |
-| Clock trees | slew at most 150 ps at typical at the clock pins; spread of `core_clk` at its registers at most 0.30 ns at slow | sign-off's clock check passes (worst clock-pin slew 40.4 ps at typical); the project's clock report fails: `core_clk` registers 2.133 to 2.529 ns at slow (spread 0.397 ns, run Q 0.835 ns), 36 tree pins over 210 ps at the traceback and trellis leaf buffers (worst 400.9 ps), and three antenna diodes on a `core_clk` leaf net; `fabric_clk` 0.033 ns | run T, clock report on the last electrical repair's SPEF |
-| Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | run T's release run |
+| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | -0.084 ns, 4 endpoints, -0.149 ns in all, from `trellis_start` into the tap register `tap_re[6]` through an `sg13g2_buf_1` on 0.19 pF. Stages: -0.23 ns placed, -0.24 ns after the tree, -0.57 ns after repair on the global routes, -0.47 ns routed, -0.337 ns after the routed repair, -0.084 ns after the last repair with useful skew on 52 registers. Best of seven passes (run T -0.401 ns on 10 endpoints) | run V, release run at f008329 |
+| Core clock, typical corner | setup met | met, 1.562 ns | run V |
+| Recovery, slow corner | met | met, 1.143 ns | run V |
+| Hold, every corner, both modes | met | met; worst 0.045 ns (shift, fast) | run V |
+| Clock trees | slew at most 150 ps at typical at the clock pins; spread of `core_clk` at its registers at most 0.30 ns at slow | sign-off's clock check passes; the project's clock report fails: `core_clk` registers 2.185 to 2.848 ns at slow (spread 0.663 ns, run T 0.397 ns), which counts the 52 registers that the last repair delays on purpose, and 16 tree pins over 210 ps at leaf buffers of the ungated register tree (worst 299.2 ps); `fabric_clk` 0.068 ns | run V, clock report on the last repair's SPEF |
+| Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | run V's release run |
 | Cycles per trellis step, `LANES` = 2 | at most 16 | 16 (`FIGURE symbol_cycles`) | same |
 | Estimator latency | within 650 cycles | 396 cycles (unit bench) | e33e02a |
-| Cells | about 32,000 (estimate) | 86,043 logic cells and 5,192 buffers and ties after synthesis; `LANES` = 2 is the nearest | run T |
-| Outline 1.3:1 at 53% | frozen at RTL freeze | die 2,309.76 x 1,776.60 um; 54.0% of the core filled by routed cells and macros | run T, `check_floorplan.py` |
-| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the routed database | run T |
-| Scan | eight chains, balanced within 2% | 8 chains of 860 to 861 flops (0.12%), chain 7 through a lockup latch; the shift simulation passes every chain on the routed netlist | run T |
-| Bit slices | no sliced register more than two rows from its site | 2,746 registers, largest distance 0.00 um | run T, last electrical repair |
-| Tie cells of SRAM pins | beside their pins | 1,648, the farthest 35.70 um from its pin (check fails beyond the halo and 20 um) | run T, placement |
-| Bench on RTL | all runs pass | 15 of 15 items | run T's release run |
-| Coverage | 90% lines and branches | 99.34% lines, 99.30% branches | run T's release run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, control 13 of 20 after three rounds of better tests (`runs/mutants.rst`); `make gates` catches one more outside the sign-off count | run T's release run |
-| No control output unknown after reset | four-state simulation | passes (`make xcheck`) | run T |
-| Structure, crossings, equivalence, gate-level bench, power grid, macros | pass | pass | run T's release run |
-| Detailed route | no violation | none after the first pass, after each antenna round and after each routed repair; sign-off's routing check passes | run T |
-| Antennas | clean | clean | run T |
-| Electrical | Liberty and SDC limits | 1 clock buffer over the fanout limit of 8: `clkbuf_0_fabric_clk` drives 11, in every mode and corner; no slew or capacitance miss (run Q: `A_REN` at 0.617 ns) | run T |
-| Static IR drop | 3% per rail | VSS 1.21% (14.5 mV), VDD 0.26% (3.07 mV) | run T |
-| LVS | clean | clean (the kit's SRAMs as black boxes) | run T |
-| DRC | clean | clean (the kit's SRAMs as black boxes; density and the kit's extra rules not run) | run T |
-| Power, typical, bench workload | reported | 86.85 mW (clock 36.20 mW) | run T |
+| Cells | about 32,000 (estimate) | 86,481 logic cells and 5,176 buffers and ties after synthesis (91,665 in all); `LANES` = 2 is the nearest | run V |
+| Outline 1.3:1 at 53% | frozen at RTL freeze | die 2,309.76 x 1,776.60 um; 54.3% of the core filled by routed cells and macros | run V, `check_floorplan.py` |
+| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the routed database | run V |
+| Scan | eight chains, balanced within 2% | 8 chains of 882 to 883 flops, one through a lockup latch; the shift simulation passes every chain on the routed netlist | run V |
+| Bit slices | no sliced register more than two rows from its site | 3,067 registers (the point energies added), largest distance 0.00 um | run V, last repair |
+| Tie cells of SRAM pins | beside their pins | 1,648, the farthest 39.36 um from its pin (check fails beyond the halo and 20 um) | run V, placement |
+| Bench on RTL | all runs pass | 15 of 15 items | run V's release run |
+| Coverage | 90% lines and branches | 99.34% lines, 99.30% branches (`make mutants` on the same RTL); the release run's coverage group passes | run V |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (`make mutants` on the same RTL; the release run passes this item), control 13 of 20 after three rounds of better tests, the same seven survivors (`runs/mutants.rst`); `make gates` catches one more outside the sign-off count | run V's release run |
+| No control output unknown after reset | four-state simulation | passes (`make xcheck`) | run V |
+| Structure, crossings, equivalence, gate-level bench, power grid, macros | pass | all pass except crossings: the synchronizer `u_status_link.u_receiver.u_request_sync` has its first stage feeding the scan lockup latch | run V's release run |
+| Detailed route | no violation | none after the first pass, after its antenna round and after each repair; sign-off's routing check passes | run V |
+| Antennas | clean | clean | run V |
+| Electrical | Liberty and SDC limits | 1 pin over its capacitance limit at slow: `u_front_end.length[6]` drives 300.5 fF against 300 fF, in func and shift; no fanout miss (run T: `clkbuf_0_fabric_clk` at 11) | run V |
+| Static IR drop | 3% per rail | VSS 0.58% (6.98 mV), VDD 0.29% (3.47 mV) | run V |
+| LVS | clean | clean (the kit's SRAMs as black boxes) | run V |
+| DRC | clean | clean (the kit's SRAMs as black boxes; density and the kit's extra rules not run) | run V |
+| Power, typical, bench workload | reported | 88.00 mW | run V |
 
-Run T is `make signoff THREADS=12` in a clean clone with an empty build folder; its stages, the
-views and their check, and the routed checks ran in that make, and the sign-off runs were started by
-hand in the same clone (`runs/closure_T.rst`). The worst setup and hold paths of run T's release run are in `runs/paths_T.rst`. Release 1.0's figures (run Q, bd8f1c7) are in
-`runs/closure_Q.rst` and its worst paths in `runs/paths_Q.rst`; older figures name their own run and
-commit.
+Run V's stages ran in its `make signoff`. The two sign-off runs were started by hand in the same
+clone once the GDS stood, while that make built the views; the make then stopped at the views check
+on the committed pin table, which still showed run T's pins, and the views check (with the table
+regenerated) and the routed checks were run by hand (`runs/closure_V.rst`, with the worst endpoints
+and path). Release 1.1's figures (run T, 6cc3f72) are in `runs/closure_T.rst` and `runs/paths_T.rst`,
+release 1.0's (run Q, bd8f1c7) in `runs/closure_Q.rst` and `runs/paths_Q.rst`; older figures name
+their own run and commit.
 
 ## Closed and open
 
@@ -78,12 +80,13 @@ exhaustive saturation check (`make unit-lane`), the four-state reset check, the 
 constraints for `func` and `shift`, the crossings listed for sign-off, the flow from synthesis to
 GDS on the frozen outline with its floorplan, scan, slice, tie-cell, power-grid and clock checks, a
 flow whose corners read as sign-off's do, and the hand-off views (`make views`,
-`doc/integration.rst`), built from run T's last electrical repair, whose check passes. Closed in
-run T's release run: routing, DRC, LVS, hold in both modes, antennas, clock-pin slew, typical setup,
-recovery, IR drop, and every slew and capacitance limit (release 1.0 missed one). With only the
-corner north of the input pair blocked, run T routes at 54.0% of the core with no overflow and no
-router violation. The endpoints that each timing exception reaches are listed in the integration
-notes and checked by `make signoff` (`flow/scripts/report_exceptions.tcl`).
+`doc/integration.rst`). Run V's views were built from its last repair and their check passes with
+the pin table regenerated from its abstract; the integration notes still give run T's insertion
+delays, IR drop and exception endpoints. Closed in run V's release run: routing, DRC, LVS, hold in
+both modes, antennas, clock-pin slew, clock fanout, typical setup, recovery, IR drop, equivalence
+and the gate-level bench. Run V routes at 54.3% of the core with no overflow and no router
+violation. The endpoints that each timing exception reaches are listed in the integration notes and
+checked by `make signoff` (`flow/scripts/report_exceptions.tcl`, passing on run V).
 
 ### RTL freeze and outline
 
@@ -107,35 +110,37 @@ RTL with run N's scripts), setup after the tree went from -0.60 ns (TNS -18.73 n
 
 ### Open
 
-- Setup at slow: -0.401 ns on 10 endpoints in run T, release 1.1 (best: run P, -0.335 ns on 6
-  endpoints). Six passes missed it: run M (-9.362 ns, placement), run N (-1.352 ns, unretimed
-  lanes), run P (-0.335 ns), run Q (-0.744 ns), run S (-3.322 ns on its first detailed route) and
-  run T (-0.401 ns). Run T's worst path is a single-drive gate (`sg13g2_nor3_2`, 0.15 pF at 1.50 ns
-  slew) between a lane's fourth and fifth stages; sizing on the extraction gained 6 ps. Its global
-  route repair stalled at -0.38 ns on the lanes' second stage. A move of part of the combine into the
-  third stage (run U, scratch, not on main) took the second stage out of the worst placed paths but
-  left the worst slack at -0.10 ns, cut the third stage's margin from about 1.1 to 0.14 ns, and
-  failed the tie-cell check at global placement, so the next pass works on the routed wires
-  instead: bounding single-drive nets before routing and slicing the second stage's rows by bit
-  (`runs/closure_T.rst`).
-- Electrical: `clkbuf_0_fabric_clk` drives 11 loads against the fanout limit of 8 in run T. The tree
-  builder left nine registers on the `fabric_clk` root net, the arrival balance padded each, and the
-  last electrical repair counts slew and capacitance only. The fix belongs in the clock tree stage.
-- Clock tree: run T's `core_clk` spread is 0.397 ns at slow against the 0.30 ns target (run Q 0.835
-  ns, 0.159 ns on run T's placement parasitics). The late registers hang on traceback and trellis
-  leaf buffers whose input nets span 570 to 730 um under one `sg13g2_buf_16` and slew at up to 401
-  ps once routed; the detailed route's antenna repair also put three diodes on a `core_clk` leaf net,
-  which the project's clock report does not admit. `fabric_clk` spreads over 0.033 ns.
-- Floorplan (design review cases F1 and F3): 185 nets cross input B and 360 the survivor column in run
-  T's placement, and the farthest SRAM tie cell stands 35.70 um from its pin against 40 um; run U's
-  netlist placed one at 41.49 um. Sharing a tie among neighbouring pins is the fix to try.
+- Setup at slow: -0.084 ns on 4 endpoints in run V (run T -0.401 ns on 10, run P -0.335 ns on 6).
+  Seven passes missed it: run M (-9.362 ns, placement), run N (-1.352 ns), run P, run Q (-0.744
+  ns), run S (-3.322 ns on its first detailed route), run T and run V. Run T's worst path, lane 0's
+  energy selection placed beside the one shared copy of the point energies in lane 1's rows, is gone
+  now that each lane has its own copy (design review case T1). Run V's routed repair still left the
+  lanes' second stage at -0.337 ns, and the last repair's useful skew on 52 registers took it to
+  -0.084 ns. The endpoint left, `tap_re[6]`, is reached from `trellis_start` through the tap bank's
+  load enable tree and an `sg13g2_buf_1` on 0.19 pF, and the hold of its data input allowed two of
+  the three skew buffers that it needed (`runs/closure_V.rst`).
+- Electrical: `u_front_end.length[6]` drives 300.5 fF against 300 fF at slow in run V. The last
+  repair read no miss on the routed repair's extraction, and the pin rose after its incremental
+  route.
+- Crossings: in run V the scan chain through the lockup latch leaves the synchronizer
+  `u_status_link.u_receiver.u_request_sync` at its first stage, so that stage feeds a second cell.
+  The chain stitch keeps first stages off a chain's end but not off the cell before the lockup
+  latch. The fix is in `flow/scripts/scan_stitch.tcl` and needs a run from chain stitching.
+- Clock tree: the project's clock report on run V gives a `core_clk` spread of 0.663 ns at slow
+  against the specification's 0.30 ns, most of it the later clock that the last repair gives 52
+  registers on purpose (0.176 ns on run V's placement parasitics before it), and 16 leaf-buffer
+  inputs of the ungated register tree at up to 299.2 ps against 210 ps once routed. `fabric_clk`
+  spreads over 0.068 ns.
+- Floorplan (design review cases F1 and F3): 173 nets cross input B and 340 the survivor column in
+  run V's placement, and the farthest SRAM tie cell stands 39.36 um from its pin against 40 um.
+  Sharing a tie among neighbouring pins is the fix to try.
 - Control-logic mutants: 13 of 20 against a bar of 14 after three rounds of better tests; port
   traces show none of the seven survivors at any output. The sign-off's equivalence proofs stop at a
   CPU limit of 20 s that `patience` does not raise, and by hand at 900 to 1,800 s they decided none
   of the survivors (`runs/mutants.rst`). The bench is locked for the timing release.
-- Releases 1.0 (bd8f1c7, run Q) and 1.1 (6cc3f72, run T) are declared and neither is signed off:
-  release 1.1's `--release` verdict is SIGNOFF FAIL on setup, electrical and mutants, with
-  `record` passing.
+- Releases 1.0 (bd8f1c7, run Q) and 1.1 (6cc3f72, run T) are declared and neither is signed off.
+  Run V is not declared a release: its `--release` verdict is SIGNOFF FAIL on setup, electrical,
+  crossings and mutants.
 - The architecture asks that every input be read. `ahb_hwdata[31:8]` and `ahb_htrans[0]` are not,
   because no register has a field above bit 7 and a zero-wait-state slave treats SEQ like NONSEQ;
   they are listed with that reason for the structure check.
@@ -155,9 +160,9 @@ It runs the model's tests, checks the generated cases and tables, the unit bench
 comparison and the saturation check among them), the four-state reset check, the clock gating rule,
 `signoff` on the lock, design and bench, mutants and coverage, the flow through chain stitching
 with the floorplan and scan checks, and `signoff --early` on the stitched database. The checks run
-side by side, each with its log in `build/checks/`. A trial on a clean clone of 12418a9 with an
-empty HOME passed all twelve checks in 1,011 s (16 min 51 s) while other runs shared the machine
-(2436693, eleven checks: 822 s); global placement, with its tie-cell check, is most of it.
+side by side, each with its log in `build/checks/`. A trial on a clean clone of 0059176 with an
+empty HOME passed all twelve checks in 1,110 s (18 min 30 s) while run V shared the machine; global
+placement, with its tie-cell check, is most of it.
 
 Other targets: `make place` (through detailed placement with reports, picture and checks),
 `make cts`, `make global-route`, `make route` (the router's first pass), `make eco` (timing,
