@@ -129,12 +129,12 @@ pin-table``) and ``make views`` then passed its check. The routed checks ran by 
 (3,067 registers at 0.00 µm), scan (8 chains of 882 to 883 flops), the shift simulation, the
 exception reach and the four-state check pass, and the clock report fails (below).
 
-In the release run 23 groups passed, among them routing, DRC, LVS, antennas, IR drop (VSS 0.58%,
-VDD 0.29%), clocks, equivalence, the gate-level bench and power (88.00 mW), and four failed: slack
-(setup at slow), electrical (``u_front_end.length[6]`` at 300.5 fF against 300 fF), crossings (the
-first stage of ``u_status_link.u_receiver.u_request_sync`` feeds the scan lockup latch) and mutants
-(control 13 of 20, the same seven survivors). Its comparison of the final netlist with the RTL
-(``rtl``) was still running when this record was written.
+The release run gave SIGNOFF FAIL with 26 groups passing, among them routing, DRC, LVS, antennas,
+IR drop (VSS 0.58%, VDD 0.29%), clocks, equivalence, the comparison with the RTL, the gate-level
+bench, power (88.00 mW) and ``record``, and four failing: slack (setup at slow), electrical
+(``u_front_end.length[6]`` at 300.5 fF against 300 fF), crossings (the first stage of
+``u_status_link.u_receiver.u_request_sync`` feeds the scan lockup latch) and mutants (control 13 of
+20, the same seven survivors).
 
 The five worst endpoints of the release run at slow, func::
 

@@ -21,7 +21,7 @@ to 02f9ac0 before the routed repair and to f008329 for the last repair, and make
 stages whose inputs had changed. Its release run (`signoff run --release` at f008329, started by hand once the GDS stood) gave SIGNOFF
 FAIL: setup at slow -0.084 ns on 4 endpoints (run T -0.401 ns on 10), one pin 0.5 fF over its
 capacitance limit (a register output), a synchronizer's first stage that feeds the scan lockup latch, and the
-control-logic mutants (13 of 20), with 23 groups passing and its comparison of the final netlist with the RTL (`rtl`) still running when this was written. Run T's clock fanout miss is
+control-logic mutants (13 of 20), with 26 groups passing (`rtl` and `record` among them). Run T's clock fanout miss is
 gone. Each open item stands in `signoff/pending` with its figure and cause. Releases 1.1 (6cc3f72,
 run T) and 1.0 (bd8f1c7, run Q) stay buildable and neither is signed off.
 
@@ -83,8 +83,8 @@ flow whose corners read as sign-off's do, and the hand-off views (`make views`,
 `doc/integration.rst`). Run V's views were built from its last repair and their check passes with
 the pin table regenerated from its abstract; the integration notes still give run T's insertion
 delays, IR drop and exception endpoints. Closed in run V's release run: routing, DRC, LVS, hold in
-both modes, antennas, clock-pin slew, clock fanout, typical setup, recovery, IR drop, equivalence
-and the gate-level bench. Run V routes at 54.3% of the core with no overflow and no router
+both modes, antennas, clock-pin slew, clock fanout, typical setup, recovery, IR drop, equivalence,
+the comparison with the RTL, the gate-level bench and `record`. Run V routes at 54.3% of the core with no overflow and no router
 violation. The endpoints that each timing exception reaches are listed in the integration notes and
 checked by `make signoff` (`flow/scripts/report_exceptions.tcl`, passing on run V).
 
