@@ -822,9 +822,10 @@ are built as follows.
      - After the tree, in each clock, every subtree whose latest sink arrives early by 0.15 ns or more at slow gets
        that many sg13g2_buf_2 ahead of it, from the root down, toward the latest register arrival
    * - Useful skew
-     - In the routed repair, a register that misses setup on the extraction gets sg13g2_buf_2 on its
-       clock pin, 0.10 ns each, where its outgoing paths and its data input's hold keep 0.05 ns
-       beyond the added delay
+     - In the last repair, a register that misses setup on the routed repair's extraction gets
+       sg13g2_buf_2 on its clock pin, counted at 0.10 ns each toward the miss and at 0.12 ns each
+       against the room that its outgoing paths and its data input's hold from other registers
+       leave beyond 0.05 ns
 
 The tree builder places each clock gate at its sinks, but it balances the gated trees against the
 ungated one by whole levels, and the register arrivals of run Q's tree spread over 0.64 ns at slow
@@ -841,8 +842,9 @@ once the tree is built, before timing repair. The clock slew at every tree pin i
 the typical corner.
 
 The arrivals of ``core_clk`` at its registers must spread over no more than 0.30 ns at the slow
-corner (4% of the period). Together with the 0.225 ns setup uncertainty of the constraints, the
-clock then takes at most 7% of the 7.5 ns cycle from the register-to-register paths. At typical and
+corner (4% of the period), the registers given useful skew included. Together with the 0.225 ns
+setup uncertainty of the constraints, the clock then takes at most 7% of the 7.5 ns cycle from the
+register-to-register paths. At typical and
 fast the target scales with the tree's insertion delay, to 0.19 ns and 0.13 ns. The first routed
 pass (run M) spread over 0.564 ns at slow on its extracted parasitics. The clock report of the flow
 fails on a spread above the target.
