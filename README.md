@@ -160,8 +160,8 @@ It runs the model's tests, checks the generated cases and tables, the unit bench
 comparison and the saturation check among them), the four-state reset check, the clock gating rule,
 `signoff` on the lock, design and bench, mutants and coverage, the flow through chain stitching
 with the floorplan and scan checks, and `signoff --early` on the stitched database. The checks run
-side by side, each with its log in `build/checks/`. A trial on a clean clone of 0059176 with an
-empty HOME passed all twelve checks in 1,110 s (18 min 30 s) while run V shared the machine; global
+side by side, each with its log in `build/checks/`. A trial on a clean clone of c02b65e with an
+empty HOME passed all twelve checks in 1,185 s (19 min 45 s) while run V's sign-off run shared the machine; global
 placement, with its tie-cell check, is most of it.
 
 Other targets: `make place` (through detailed placement with reports, picture and checks),
