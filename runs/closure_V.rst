@@ -159,6 +159,14 @@ The path runs through the buffer tree that spreads ``trellis_start`` to the tap 
 enables, whose ``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells slew at 0.5 to 1.2 ns. Stronger buffers in
 that tree, before routing, are the next thing to try; no repair after routing changed them.
 
+The worst hold paths of the release run, without their clock trees (shift and func, fast)::
+
+    shift: scan_in[7] -> input50983 (sg13g2_buf_4) -> u_ahb_config.error_first$_DFF_PN0_/SCD
+        arrival 0.2722, required 0.2276 (hold 0.0845, uncertainty 0.05)     slack 0.0446
+    func:  u_input_buffer.buffer_a_read_data[6]$_DFF_PN0_/Q -> _149685_ (a21oi_1)
+           -> _149686_ (a22oi_1) -> u_front_end.sample_part[42]$_DFFE_PN0P_/D
+        arrival 1.1577, required 1.0761                                    slack 0.0816
+
 Clocks
 ------
 
