@@ -216,6 +216,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     dict set on_chain $target $chain
     if {$kind eq "latch"} {
+      # the latch is a second cell on the first stage's output as much as a scan output is (run V)
+      if {$last ne "" && [string match $scan_no_end_pattern [plain_name $last]]} {
+        lappend failures "chain $chain feeds the lockup latch from the synchronizer stage [plain_name $last]"
+      }
       lappend domains lockup
     } else {
       lappend domains [dict get $scan_flops $target]

@@ -168,6 +168,20 @@ proc port_centre {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# the same order with its last register that may end a chain or segment moved to its end
+proc end_on_allowed {order what} {
+  global scan_no_end_pattern
+  set last [expr {[llength $order] - 1}]
+  while {$last >= 0 && ([lindex $order $last] eq "lockup" \
+      || [string match $scan_no_end_pattern [plain_name [lindex $order $last]]])} {
+    incr last -1
+  }
+  if {$last < 0} {
+    error "$what has no register that may end it"
+  }
+  return [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+}
+
 # order within each chain
 set chains [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -180,17 +194,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set order [concat $order [walk [dict get $regions $chain] $x $y]]
 
-  # a synchronizer's first stage may be metastable, so it never drives a scan output
-  set last [expr {[llength $order] - 1}]
-  while {$last >= 0 && ([lindex $order $last] eq "lockup" \
-      || [string match $scan_no_end_pattern [plain_name [lindex $order $last]]])} {
-    incr last -1
+  # a synchronizer's first stage may be metastable, so it never drives a scan output, nor the lockup
+  # latch, which is a second cell on its output as much as a scan output is (run V)
+  if {$chain == $mixed_chain} {
+    set latch_at [lsearch -exact $order lockup]
+    set segment [end_on_allowed [lrange $order 0 [expr {$latch_at - 1}]] "chain $chain before the lockup latch"]
+    set order [concat $segment [lrange $order $latch_at end]]
   }
-  if {$last < 0} {
-    error "chain $chain has no register that may end it"
-  }
-  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-  dict set chains $chain $order
+  dict set chains $chain [end_on_allowed $order "chain $chain"]
 }
 
 # lockup latch, open while the fabric clock is low, so it holds the last fabric bit through the high phase
