@@ -12,8 +12,10 @@ set cts_macro_diameter 300
 set cts_buffer_distance 400
 # the tree builder leaves long wires whose far loads see a slow edge (run O's tree at slow, 200 um:
 # 476 ps at two leaf buffers, whose registers came 0.38 ns late); after the tree, the loads of any
-# clock net over this slew at slow get a buffer of their own
-set clock_slew_repair_ps 150
+# clock net over this slew at slow get a buffer of their own. On run V's routed tree the pins over 150 ps
+# slewed 1.2 times their estimate on the measured wire values above (median), and up to 2 times, so the
+# bound leaves that much below the limit of 210 ps
+set clock_slew_repair_ps 120
 
 # arrival balance: every subtree that ends early by a step or more is delayed by buffers of this cell
 # (0.10 to 0.18 ns each at slow), toward the latest register arrival. On run Q's placement with 400 um
@@ -30,6 +32,13 @@ set clock_fanout_limit 8
 # setup read 0.6 to 1 ns worse on the global routes than after the tree (runs G2 and H2), and repair
 # on the global routes is slow, so the tree's repair leaves this much in hand
 set cts_setup_margin 0.4
+
+# clock wires as extracted, in ohm/um and fF/um before the corner's capacitance scale: on run V's
+# routed tree the 24 clock nets over 700 um averaged 1.14 ohm/um and 0.166 fF/um, against the
+# technology's 0.515 and 0.09 for Metal4 and Metal5, and its leaf buffers' inputs slewed up to 299 ps
+# at slow where the placement estimate had read 111 ps. With these values the same estimate read
+# 173 ps there, and within 3% of the extraction at the median tree pin
+set clock_wire_rc {resistance 1.15 capacitance 0.165}
 
 # clock nets are routed on Metal4 and Metal5, whose resistance is a quarter of the lower layers', and
 # the tree is built and timed with their figures

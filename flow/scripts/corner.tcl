@@ -48,8 +48,16 @@ proc set_corner_rc {{clock_layers {}}} {
   }
 }
 
-# as set_wire_rc -clock -layers does without a corner: each direction's mean of the layers' values
+# as set_wire_rc -clock -layers does without a corner: each direction's mean of the layers' values,
+# unless the clock settings give the values measured on a routed tree (clock_wire_rc, ohm/um and fF/um)
 proc set_clock_wire_rc {layers corner scale} {
+  if {[info exists ::clock_wire_rc]} {
+    set resistance [dict get $::clock_wire_rc resistance]
+    set capacitance [dict get $::clock_wire_rc capacitance]
+    set_wire_rc -clock -resistance [expr {$resistance * 1e-3}] -capacitance [expr {$capacitance * 1e-3 * $scale}] \
+      -corner $corner
+    return
+  }
   set tech [ord::get_db_tech]
   set options {}
   foreach direction {HORIZONTAL VERTICAL} prefix {-h_ -v_} {
