@@ -17,6 +17,26 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/5_4_el
 set misses [electrical_misses]
 puts "electrical: $misses slew and capacitance misses on the routed repair's extraction"
 
+# the extraction serves every routed net and the placement estimate the repair's new ones: the routed
+# repair's antenna diodes are missing from the global routes that a global-route estimate would read
+# (RSZ-0074 on run Q's routed repair)
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+read_corner_spefs $build/5_3_eco.spef
+
+# cells on the failing paths that slew past this bound take a larger size before any skew is decided,
+# with the timing on the extraction for every net and the placement estimate for none but theirs
+set upsize_slew 0.4
+set upsize_max_endpoints 200
+set upsized [upsize_slow_path_cells $skew_margin $upsize_slew $upsize_max_endpoints]
+puts "electrical: $upsized cells on failing paths take a larger size"
+# their nets keep their routes, so the extraction serves them again (after a resize the estimator's
+# state no longer matches the extraction, and insert_buffer stopped on EST-0104)
+estimate_parasitics -placement
+read_corner_spefs $build/5_3_eco.spef
+report_worst_slack -max
+
 # useful skew: a register that still misses setup on the routed repair's extraction, whose own outgoing
 # paths and data input hold have room, takes its clock later through a chain of buffers on its clock
 # pin. Run V's lanes' second stage missed by up to 0.40 ns once routed, while its third-stage paths
@@ -70,19 +90,6 @@ foreach endpoint $endpoints {
   lappend skews [list $name $buffers]
 }
 puts "electrical: skew: [llength $skews] registers take a later clock"
-if {$misses == 0 && [llength $skews] == 0} {
-  write_db $build/5_4_electrical.odb
-  exit
-}
-
-# the extraction serves every routed net and the placement estimate the repair's new ones: the routed
-# repair's antenna diodes are missing from the global routes that a global-route estimate would read
-# (RSZ-0074 on run Q's routed repair)
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -placement
-read_corner_spefs $build/5_3_eco.spef
-
 # skew chains, placed at their registers, then hold repair for the paths into them
 set rewired [dict create]
 set dbu [$block getDbUnitsPerMicron]
@@ -106,7 +113,10 @@ if {[llength $skews] > 0} {
   set misses [electrical_misses]
 }
 
-for {set pass 1} {$pass <= 3 && $misses > 0} {incr pass} {
+# the first pass runs whatever the count, since a pin just inside its limit on the routed repair's
+# extraction can pass it once its net is routed again (run V: u_front_end.length[6] at 300.5 fF against
+# 300 fF after the last repair's route, with no miss before it)
+for {set pass 1} {$pass <= 3 && ($pass == 1 || $misses > 0)} {incr pass} {
   repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin \
     -max_utilization $repair_max_utilization
   set misses [electrical_misses]
