@@ -185,8 +185,25 @@ $(ELECTRICAL): $(STAMPS)/electrical.sha
 	@grep -c VIOLATED $(BUILD)/reports/5_4_electrical_*_electrical.rpt || true
 	$(MAKE) --no-print-directory check-slices STAGE=5_3_eco
 
-# the finished layout is the electrical repair's, unless a run names another database
-FINAL_INPUT ?= $(ELECTRICAL)
+# the last ECO resizes the cells that still slew on failing paths, on the last repair's extraction
+$(BUILD)/5_4_electrical.spef: $(ELECTRICAL)
+	@test -f $@
+UPSIZE := $(BUILD)/5_5_upsize.odb
+.PHONY: upsize
+upsize: $(UPSIZE)
+$(eval $(call stamp,upsize,$(ELECTRICAL) $(BUILD)/5_4_electrical.spef $(FINISH_COMMON) $(SHIFT_SDC) flow/eco_settings.tcl \
+  flow/scripts/upsize.tcl flow/scripts/report_mode.tcl))
+$(UPSIZE): $(STAMPS)/upsize.sha
+	$(call run,5_5_upsize,$(OPENROAD) flow/scripts/upsize.tcl)
+	@grep -E "^upsize|^antenna round" $(LOGS)/5_5_upsize.log
+	$(call run,5_5_upsize_extract,STAGE=5_5_upsize $(OPENROAD) flow/scripts/extract.tcl)
+	$(call run,5_5_upsize_func,MODE=func STAGE=5_5_upsize SPEF=$(BUILD)/5_5_upsize.spef $(OPENROAD) flow/scripts/report_mode.tcl)
+	$(call run,5_5_upsize_shift,MODE=shift STAGE=5_5_upsize SPEF=$(BUILD)/5_5_upsize.spef $(OPENROAD) flow/scripts/report_mode.tcl)
+	@grep -hE "^(func|shift) " $(LOGS)/5_5_upsize_func.log $(LOGS)/5_5_upsize_shift.log
+	@grep -c VIOLATED $(BUILD)/reports/5_5_upsize_*_electrical.rpt || true
+
+# the finished layout is the last ECO's, unless a run names another database
+FINAL_INPUT ?= $(UPSIZE)
 export FINAL_INPUT
 $(eval $(call stamp,final,$(FINAL_INPUT) $(FINISH_COMMON) flow/scripts/finish.tcl))
 $(FINAL): $(STAMPS)/final.sha
