@@ -11,6 +11,13 @@ The outline was frozen at 2,309.76 x 1,776.60 µm at RTL freeze. The figures bel
 run judged. Figures that run T did not produce name their own run (run Q is release 1.0 at
 bd8f1c7). The block is not signed off (README).
 
+Run W (``runs/closure_W.rst``, commit a5572da) is the newest build and is not a release; these notes
+do not yet carry its figures. Its clock trees are estimated with the wire values extracted from
+run V's routed tree and are about 0.6 ns deeper than run V's at slow: its views check read ``core_clk`` insertion delays of 2.591 to
+3.058 ns at slow, 1.664 to 2.017 ns at typical and 1.141 to 1.400 ns at fast in the timing models,
+and ``fabric_clk`` 0.582 to 0.672, 0.375 to 0.444 and 0.262 to 0.310 ns, against run T's figures
+below. A top level built against run W's views takes its latencies from those views.
+
 
 Clocks
 ======

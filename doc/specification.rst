@@ -748,7 +748,8 @@ core-domain flops. Chain 7 starts with the fabric-domain flops and continues int
 through a lockup latch, which holds the last fabric flop's value for half a cycle so that skew
 between the two trees in shift cannot cause a hold race. The chains are balanced to within 2% of
 the longest. The first stage of a synchronizer must drive only its second stage, so no chain ends
-on one, which would hang the ``scan_out`` port on it. The RTL declares the scan ports and ties
+on one, which would hang the ``scan_out`` port on it, and none feeds the lockup latch from one,
+which would be a second cell on its output as much as a scan output is. The RTL declares the scan ports and ties
 ``scan_out`` low until the flow stitches the chains.
 
 
@@ -813,6 +814,13 @@ are built as follows.
      - 400 µm along long branches
    * - Layers
      - Metal4 and Metal5, which have a quarter of the lower layers' resistance
+   * - Wire values
+     - Estimated at 1.15 Ω/µm and 0.165 fF/µm before the corner's capacitance scale, as extracted
+       on run V's routed tree (clock nets over 700 µm), in place of the technology's 0.515 Ω/µm
+       and 0.09 fF/µm
+   * - Slew repair
+     - After the tree, the loads of a clock net that slew over 120 ps at slow on the estimate get a
+       buffer of their own; routed pins slewed up to twice their estimate on run V
    * - Fanout
      - A net that the builder leaves with more than 8 loads is split into groups behind buffers of
        their own, before the balance
@@ -825,7 +833,11 @@ are built as follows.
      - In the last repair, a register that misses setup on the routed repair's extraction gets
        sg13g2_buf_2 on its clock pin, counted at 0.10 ns each toward the miss and at 0.12 ns each
        against the room that its outgoing paths and its data input's hold from other registers
-       leave beyond 0.05 ns
+       leave beyond 0.05 ns. Before it, every cell on a failing path whose output slews past 0.4 ns
+       takes a larger size of its family
+   * - Last ECO
+     - On the last repair's own extraction, the same resizing of cells on failing paths, with no
+       new net, and only the resized cells' nets routed again
 
 The tree builder places each clock gate at its sinks, but it balances the gated trees against the
 ungated one by whole levels, and the register arrivals of run Q's tree spread over 0.64 ns at slow

@@ -523,6 +523,86 @@ tree with placement parasitics, and H has global-route parasitics.
      - sign-off routing passes
      - 1,481,777
      - closure_V
+   * - V2
+     - e5e98d6 scripts on run V's routed repair, scratch folder, three threads
+     - last repair with the resizing step, extracted
+     - 0.002
+     - 0
+     - 0.045 (shift, fast)
+     - none
+     - 0 router violations
+     - not recorded
+     - closure_W
+   * - W
+     - e5e98d6, clean clone, synthesis of run V reused by content (stitch rule, clock wire values, slew repair at 120 ps, resizing in the last repair)
+     - detailed placement
+     - -0.23
+     - -2.64
+     - 0.10
+     - not run
+     - not run
+     - 1,369,008
+     - closure_W
+   * - W
+     - e5e98d6
+     - clock tree, balance and repair
+     - -0.28
+     - -3.38
+     - 0.09
+     - not run
+     - not run
+     - 1,473,937
+     - closure_W
+   * - W
+     - e5e98d6
+     - global route with repair and diodes
+     - -0.59
+     - -41.77
+     - 0.09
+     - none
+     - not run
+     - 1,483,896
+     - closure_W
+   * - W
+     - e5e98d6
+     - detailed route with its antenna round, extracted
+     - -0.37
+     - -8.03
+     - 0.04
+     - none
+     - 0 router violations
+     - not recorded
+     - closure_W
+   * - W
+     - e5e98d6
+     - routed repair, extracted
+     - -0.232
+     - not recorded
+     - 0.065 (shift, fast)
+     - none
+     - 0 router violations
+     - 1,488,047
+     - closure_W
+   * - W
+     - e5e98d6
+     - last repair, extracted
+     - -0.385
+     - not recorded
+     - 0.065 (shift, fast)
+     - none
+     - 0 router violations
+     - 1,489,123
+     - closure_W
+   * - W
+     - f5b4ab6 (last ECO stage; clone moved after the last repair) and a5572da (pending list) for the sign-off runs
+     - last ECO, extracted; views, routed checks, sign-off release and record runs
+     - 0.002 (sign-off: 0.00214)
+     - 0
+     - 0.065 (sign-off, shift, fast)
+     - none
+     - sign-off routing passes
+     - 1,489,218
+     - closure_W
 
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
 design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).

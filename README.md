@@ -8,68 +8,67 @@ Python reference model in `model/`.
 
 ![Routed block](runs/route.png)
 
-The picture is the routed design of run V (`runs/closure_V.rst`) on the frozen outline: the input
+The picture is the routed design of run W (`runs/closure_W.rst`) on the frozen outline: the input
 pair on the west edge with its 240 um channel and the blocked corner north of it, the survivor SRAM
 column on the east edge under the north-east keep-out, lanes, state bank, estimator and front end
 between them, and TopMetal1 supply straps across the whole block.
 
-**The block is not signed off.** The newest build is run V at commit f008329, and it is not a
-release. Run V is `make signoff THREADS=12` in a clean clone with an empty build folder, started at
-468c3dd, with each lane's own copy of the point energies, a clock tree that splits any net over the
-fanout limit, and useful skew in the last repair; the clone moved to 0059176 before the tree stage,
-to 02f9ac0 before the routed repair and to f008329 for the last repair, and make reran only the
-stages whose inputs had changed. Its release run (`signoff run --release` at f008329, started by hand once the GDS stood) gave SIGNOFF
-FAIL: setup at slow -0.084 ns on 4 endpoints (run T -0.401 ns on 10), one pin 0.5 fF over its
-capacitance limit (a register output), a synchronizer's first stage that feeds the scan lockup latch, and the
-control-logic mutants (13 of 20), with 26 groups passing (`rtl` and `record` among them). Run T's clock fanout miss is
-gone. Each open item stands in `signoff/pending` with its figure and cause. Releases 1.1 (6cc3f72,
-run T) and 1.0 (bd8f1c7, run Q) stay buildable and neither is signed off.
+**The block is not signed off.** The newest build is run W at commit a5572da, and it is not a
+release. Run W is `make signoff THREADS=12` in a clean clone at e5e98d6, with run V's synthesis
+reused because its inputs had not changed; it carries a scan stitch that keeps a synchronizer's
+first stage off the cell before the lockup latch, clock wires estimated with the values extracted
+from run V's tree, and resizing of slow cells on failing paths in the last repair. The clone moved
+to f5b4ab6 after the last repair (a last ECO stage, `flow/scripts/upsize.tcl`) and to a5572da (the
+pending list) before its release run; make reran no stage whose inputs had not changed. Its release
+run (`signoff run --release` at a5572da, started by hand once the GDS stood) gave SIGNOFF FAIL with 29 groups passing and one failing: the control-logic mutants (13 of 20, the bench locked).
+Setup at slow, electrical and crossings, open in run V, pass. Releases 1.1 (6cc3f72, run T) and 1.0
+(bd8f1c7, run Q) stay buildable and neither is signed off.
 
 ## Targets against results
 
-Figures marked run V come from the flow stages of its `make signoff`, the routed checks run by
-`make -k routed-checks` in the same clone, and its sign-off release run at f008329
-(`runs/closure_V.rst`). Its record run (`--record` on size, bench, placement, slack, power,
-constrained, exceptions and routing, at f008329) wrote `runs/signoff.csv`. The flow reads every
-corner as sign-off does (capacitance 1.12 times nominal at slow and 0.88 at fast), so its stage
-figures are on sign-off's scale; figures on placement and global-route parasitics are estimates.
+Figures marked run W come from the flow stages of its `make signoff`, the routed checks of the same
+make, and its sign-off release run at a5572da (`runs/closure_W.rst`). Its record run (`--record` on
+size, bench, placement, slack, power, constrained, exceptions and routing, started at f5b4ab6
+beside the first release run) wrote `runs/signoff.csv`. The flow reads every corner as sign-off
+does (capacitance 1.12 times nominal at slow and 0.88 at fast), so its stage figures are on
+sign-off's scale; figures on placement and global-route parasitics are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | -0.084 ns, 4 endpoints, -0.149 ns in all, from `trellis_start` into the tap register `tap_re[6]` through an `sg13g2_buf_1` on 0.19 pF. Stages: -0.23 ns placed, -0.24 ns after the tree, -0.57 ns after repair on the global routes, -0.47 ns routed, -0.337 ns after the routed repair, -0.084 ns after the last repair with useful skew on 52 registers. Best of seven passes (run T -0.401 ns on 10 endpoints) | run V, release run at f008329 |
-| Core clock, typical corner | setup met | met, 1.562 ns | run V |
-| Recovery, slow corner | met | met, 1.143 ns | run V |
-| Hold, every corner, both modes | met | met; worst 0.045 ns (shift, fast) | run V |
-| Clock trees | slew at most 150 ps at typical at the clock pins; spread of `core_clk` at its registers at most 0.30 ns at slow | sign-off's clock check passes; the project's clock report fails: `core_clk` registers 2.185 to 2.848 ns at slow (spread 0.663 ns, run T 0.397 ns), which counts the 52 registers that the last repair delays on purpose, and 16 tree pins over 210 ps at leaf buffers of the ungated register tree (worst 299.2 ps); `fabric_clk` 0.068 ns | run V, clock report on the last repair's SPEF |
-| Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | run V's release run |
+| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | met, 0.00214 ns. Stages: -0.23 ns placed, -0.28 ns after the tree, -0.59 ns after repair on the global routes, -0.37 ns routed, -0.232 ns after the routed repair, -0.385 ns after the last repair (a new buffer of its electrical pass on 0.22 pF), 0.002 ns after the last ECO, which resized 14 cells. Eight passes: run T -0.401 ns, run V -0.084 ns | run W, release run at a5572da |
+| Core clock, typical corner | setup met | met | run W |
+| Recovery, slow corner | met | met | run W |
+| Hold, every corner, both modes | met | met; worst 0.065 ns (shift, fast) | run W |
+| Clock trees | slew at most 150 ps at typical at the clock pins; spread of `core_clk` at its registers at most 0.30 ns at slow | sign-off's clock check passes; the project's clock report fails at slow: `core_clk` registers 2.816 to 3.207 ns (spread 0.392 ns; run V 0.663 ns), which counts the 42 registers that the last repair delays on purpose, and 2 tree pins over 210 ps, the inputs of two leaf buffers of the ungated tree at 329.5 and 320.5 ps (run V: 16 up to 299.2 ps); `fabric_clk` 0.079 ns | run W, clock report on the last ECO's SPEF |
+| Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | run W's release run |
 | Cycles per trellis step, `LANES` = 2 | at most 16 | 16 (`FIGURE symbol_cycles`) | same |
 | Estimator latency | within 650 cycles | 396 cycles (unit bench) | e33e02a |
-| Cells | about 32,000 (estimate) | 86,481 logic cells and 5,176 buffers and ties after synthesis (91,665 in all); `LANES` = 2 is the nearest | run V |
-| Outline 1.3:1 at 53% | frozen at RTL freeze | die 2,309.76 x 1,776.60 um; 54.3% of the core filled by routed cells and macros | run V, `check_floorplan.py` |
-| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the routed database | run V |
-| Scan | eight chains, balanced within 2% | 8 chains of 882 to 883 flops, one through a lockup latch; the shift simulation passes every chain on the routed netlist | run V |
-| Bit slices | no sliced register more than two rows from its site | 3,067 registers (the point energies added), largest distance 0.00 um | run V, last repair |
-| Tie cells of SRAM pins | beside their pins | 1,648, the farthest 39.36 um from its pin (check fails beyond the halo and 20 um) | run V, placement |
-| Bench on RTL | all runs pass | 15 of 15 items | run V's release run |
-| Coverage | 90% lines and branches | 99.34% lines, 99.30% branches (`make mutants` on the same RTL); the release run's coverage group passes | run V |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (`make mutants` on the same RTL; the release run passes this item), control 13 of 20 after three rounds of better tests, the same seven survivors (`runs/mutants.rst`); `make gates` catches one more outside the sign-off count | run V's release run |
-| No control output unknown after reset | four-state simulation | passes (`make xcheck`) | run V |
-| Structure, crossings, equivalence, gate-level bench, power grid, macros | pass | all pass except crossings: the synchronizer `u_status_link.u_receiver.u_request_sync` has its first stage feeding the scan lockup latch | run V's release run |
-| Detailed route | no violation | none after the first pass, after its antenna round and after each repair; sign-off's routing check passes | run V |
-| Antennas | clean | clean | run V |
-| Electrical | Liberty and SDC limits | 1 pin over its capacitance limit at slow: `u_front_end.length[6]` drives 300.5 fF against 300 fF, in func and shift; no fanout miss (run T: `clkbuf_0_fabric_clk` at 11) | run V |
-| Static IR drop | 3% per rail | VSS 0.58% (6.98 mV), VDD 0.29% (3.47 mV) | run V |
-| LVS | clean | clean (the kit's SRAMs as black boxes) | run V |
-| DRC | clean | clean (the kit's SRAMs as black boxes; density and the kit's extra rules not run) | run V |
-| Power, typical, bench workload | reported | 88.00 mW | run V |
+| Cells | about 32,000 (estimate) | 86,481 logic cells and 5,176 buffers and ties after synthesis (91,665 in all); `LANES` = 2 is the nearest | run V's synthesis, reused by run W |
+| Outline 1.3:1 at 53% | frozen at RTL freeze | die 2,309.76 x 1,776.60 um; 54.5% of the core filled by routed cells and macros | run W, `check_floorplan.py` |
+| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the routed database | run W |
+| Scan | eight chains, balanced within 2% | 8 chains of 882 to 883 flops, one through a lockup latch, no synchronizer first stage before the latch or at a chain's end; the shift simulation passes every chain on the routed netlist | run W |
+| Bit slices | no sliced register more than two rows from its site | 3,067 registers, largest distance 0.00 um | run W, last ECO |
+| Tie cells of SRAM pins | beside their pins | 1,648, the farthest 39.36 um from its pin (check fails beyond the halo and 20 um) | run W, placement |
+| Bench on RTL | all runs pass | 15 of 15 items | run W's release run |
+| Coverage | 90% lines and branches | the release run's coverage group passes (99.34% lines, 99.30% branches with `make mutants` on the same RTL) | run W |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 pass; control 13 of 20, the same seven survivors after three rounds of better tests (`runs/mutants.rst`); `make gates` catches one more outside the sign-off count | run W's release run |
+| No control output unknown after reset | four-state simulation | passes (`make xcheck`) | run W |
+| Structure, crossings, equivalence, gate-level bench, power grid, macros | pass | all pass | run W's release run |
+| Detailed route | no violation | none after the first pass, after its antenna round and after each repair; sign-off's routing check passes | run W |
+| Antennas | clean | clean | run W |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss (sign-off's electrical group, 19 of 19) | run W |
+| Static IR drop | 3% per rail | VSS 0.53% (6.35 mV), VDD 0.42% (5.07 mV) | run W |
+| LVS | clean | clean (the kit's SRAMs as black boxes) | run W |
+| DRC | clean | clean (the kit's SRAMs as black boxes; density and the kit's extra rules not run) | run W |
+| Power, typical, bench workload | reported | 89.52 mW | run W |
 
-Run V's stages ran in its `make signoff`. The two sign-off runs were started by hand in the same
-clone once the GDS stood, while that make built the views; the make then stopped at the views check
-on the committed pin table, which still showed run T's pins, and the views check (with the table
-regenerated) and the routed checks were run by hand (`runs/closure_V.rst`, with the worst endpoints
-and path). Release 1.1's figures (run T, 6cc3f72) are in `runs/closure_T.rst` and `runs/paths_T.rst`,
-release 1.0's (run Q, bd8f1c7) in `runs/closure_Q.rst` and `runs/paths_Q.rst`; older figures name
-their own run and commit.
+Run W's stages ran in its `make signoff`, stopped once after the last repair and started again at
+f5b4ab6. The sign-off runs were started by hand in the same clone once the GDS stood, while that make
+built the views (their check passes) and ran the routed checks; the make's own sign-off run was
+stopped before it began, as the release run covers it (`runs/closure_W.rst`, with the worst
+endpoints). Run V's figures are in `runs/closure_V.rst`, release 1.1's (run T, 6cc3f72) in
+`runs/closure_T.rst` and `runs/paths_T.rst`, release 1.0's (run Q, bd8f1c7) in
+`runs/closure_Q.rst` and `runs/paths_Q.rst`; older figures name their own run and commit.
 
 ## Closed and open
 
@@ -80,13 +79,14 @@ exhaustive saturation check (`make unit-lane`), the four-state reset check, the 
 constraints for `func` and `shift`, the crossings listed for sign-off, the flow from synthesis to
 GDS on the frozen outline with its floorplan, scan, slice, tie-cell, power-grid and clock checks, a
 flow whose corners read as sign-off's do, and the hand-off views (`make views`,
-`doc/integration.rst`). Run V's views were built from its last repair and their check passes with
-the pin table regenerated from its abstract; the integration notes still give run T's insertion
-delays, IR drop and exception endpoints. Closed in run V's release run: routing, DRC, LVS, hold in
-both modes, antennas, clock-pin slew, clock fanout, typical setup, recovery, IR drop, equivalence,
-the comparison with the RTL, the gate-level bench and `record`. Run V routes at 54.3% of the core with no overflow and no router
-violation. The endpoints that each timing exception reaches are listed in the integration notes and
-checked by `make signoff` (`flow/scripts/report_exceptions.tcl`, passing on run V).
+`doc/integration.rst`). Run W's views were built from its last ECO and their check passes
+(insertion delay of `core_clk` 2.591 to 3.058 ns at slow); the integration notes' other tables
+still give run T's figures. Closed in run W's release run: setup at slow and every other timing
+group, electrical, crossings, routing, DRC, LVS, antennas, clocks, IR drop, equivalence, the
+comparison with the RTL and the gate-level bench. Run W routes at 54.5% of the core with no
+overflow and no router violation. The endpoints that each timing exception reaches are listed in
+the integration notes and checked by `make signoff` (`flow/scripts/report_exceptions.tcl`, passing
+on run W).
 
 ### RTL freeze and outline
 
@@ -110,37 +110,23 @@ RTL with run N's scripts), setup after the tree went from -0.60 ns (TNS -18.73 n
 
 ### Open
 
-- Setup at slow: -0.084 ns on 4 endpoints in run V (run T -0.401 ns on 10, run P -0.335 ns on 6).
-  Seven passes missed it: run M (-9.362 ns, placement), run N (-1.352 ns), run P, run Q (-0.744
-  ns), run S (-3.322 ns on its first detailed route), run T and run V. Run T's worst path, lane 0's
-  energy selection placed beside the one shared copy of the point energies in lane 1's rows, is gone
-  now that each lane has its own copy (design review case T1). Run V's routed repair still left the
-  lanes' second stage at -0.337 ns, and the last repair's useful skew on 52 registers took it to
-  -0.084 ns. The endpoint left, `tap_re[6]`, is reached from `trellis_start` through the tap bank's
-  load enable tree and an `sg13g2_buf_1` on 0.19 pF, and the hold of its data input allowed two of
-  the three skew buffers that it needed (`runs/closure_V.rst`).
-- Electrical: `u_front_end.length[6]` drives 300.5 fF against 300 fF at slow in run V. The last
-  repair read no miss on the routed repair's extraction, and the pin rose after its incremental
-  route.
-- Crossings: in run V the scan chain through the lockup latch leaves the synchronizer
-  `u_status_link.u_receiver.u_request_sync` at its first stage, so that stage feeds a second cell.
-  The chain stitch keeps first stages off a chain's end but not off the cell before the lockup
-  latch. The fix is in `flow/scripts/scan_stitch.tcl` and needs a run from chain stitching.
-- Clock tree: the project's clock report on run V gives a `core_clk` spread of 0.663 ns at slow
-  against the specification's 0.30 ns, most of it the later clock that the last repair gives 52
-  registers on purpose (0.176 ns on run V's placement parasitics before it), and 16 leaf-buffer
-  inputs of the ungated register tree at up to 299.2 ps against 210 ps once routed. `fabric_clk`
-  spreads over 0.068 ns.
-- Floorplan (design review cases F1 and F3): 173 nets cross input B and 340 the survivor column in
-  run V's placement, and the farthest SRAM tie cell stands 39.36 um from its pin against 40 um.
-  Sharing a tie among neighbouring pins is the fix to try.
 - Control-logic mutants: 13 of 20 against a bar of 14 after three rounds of better tests; port
   traces show none of the seven survivors at any output. The sign-off's equivalence proofs stop at a
   CPU limit of 20 s that `patience` does not raise, and by hand at 900 to 1,800 s they decided none
-  of the survivors (`runs/mutants.rst`). The bench is locked for the timing release.
+  of the survivors (`runs/mutants.rst`). The bench is locked for the timing release. This is the one
+  row of `signoff/pending`.
+- Clock tree: the project's clock report on run W gives a `core_clk` spread of 0.392 ns at slow
+  against the specification's 0.30 ns, which counts the later clock that the last repair gives 42
+  registers on purpose (0.154 ns on the tree stage's estimate before it), and two leaf-buffer inputs
+  of the ungated tree at 329.5 and 320.5 ps against 210 ps once routed (run V: 0.663 ns and 16 pins).
+  Sign-off's own clock check passes.
+- Setup at slow passes by 2 ps in run W: the margin rests on the useful skew of 42 registers and
+  the last ECO's resizing, and the routed repair alone leaves lane 1's second stage at -0.232 ns.
+- Floorplan (design review cases F1 and F3): 173 nets cross input B and 340 the survivor column in
+  run W's placement (as in run V), and the farthest SRAM tie cell stands 39.36 um from its pin
+  against 40 um. Sharing a tie among neighbouring pins is the fix to try.
 - Releases 1.0 (bd8f1c7, run Q) and 1.1 (6cc3f72, run T) are declared and neither is signed off.
-  Run V is not declared a release: its `--release` verdict is SIGNOFF FAIL on setup, electrical,
-  crossings and mutants.
+  Run W is not declared a release: its `--release` verdict fails on the control mutants alone.
 - The architecture asks that every input be read. `ahb_hwdata[31:8]` and `ahb_htrans[0]` are not,
   because no register has a field above bit 7 and a zero-wait-state slave treats SEQ like NONSEQ;
   they are listed with that reason for the structure check.
@@ -160,15 +146,16 @@ It runs the model's tests, checks the generated cases and tables, the unit bench
 comparison and the saturation check among them), the four-state reset check, the clock gating rule,
 `signoff` on the lock, design and bench, mutants and coverage, the flow through chain stitching
 with the floorplan and scan checks, and `signoff --early` on the stitched database. The checks run
-side by side, each with its log in `build/checks/`. A trial on a clean clone of c02b65e with an
-empty HOME passed all twelve checks in 1,185 s (19 min 45 s) while run V's sign-off run shared the machine; global
-placement, with its tie-cell check, is most of it.
+side by side, each with its log in `build/checks/`. A trial on a clean clone of e5e98d6 with an
+empty HOME passed all twelve checks in 1,659 s (27 min 39 s) while run W's last repair and last ECO
+shared the machine at 12 threads (c02b65e: 1,185 s beside run V's sign-off run); global placement,
+with its tie-cell check, is most of it.
 
 Other targets: `make place` (through detailed placement with reports, picture and checks),
 `make cts`, `make global-route`, `make route` (the router's first pass), `make eco` (timing,
 electrical and antenna repair on the routed database, with its incremental route; `ECO_INPUT` names
-another routed database of the build folder), `make electrical` (the last electrical repair, on the
-routed repair's extraction), `make gds`, `make views` (LEF abstract, Liberty per
+another routed database of the build folder), `make electrical` (the last repair, on the
+routed repair's extraction), `make upsize` (the last ECO, on the last repair's extraction), `make gds`, `make views` (LEF abstract, Liberty per
 corner, SPEF, netlist and SDC for the top level, with their check), `make outline` (the routed area
 and the outline that follows from it), `make signoff` (GDS, the routed floorplan, slice, scan,
 shift, exception, reset and clock checks, then the whole sign-off run; `SIGNOFF_FLAGS=--release` makes it a release run), `make bench`, `make mutants`,
