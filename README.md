@@ -146,10 +146,10 @@ It runs the model's tests, checks the generated cases and tables, the unit bench
 comparison and the saturation check among them), the four-state reset check, the clock gating rule,
 `signoff` on the lock, design and bench, mutants and coverage, the flow through chain stitching
 with the floorplan and scan checks, and `signoff --early` on the stitched database. The checks run
-side by side, each with its log in `build/checks/`. A trial on a clean clone of e5e98d6 with an
-empty HOME passed all twelve checks in 1,659 s (27 min 39 s) while run W's last repair and last ECO
-shared the machine at 12 threads (c02b65e: 1,185 s beside run V's sign-off run); global placement,
-with its tie-cell check, is most of it.
+side by side, each with its log in `build/checks/`. A trial on a clean clone of a597a41 with an
+empty HOME passed all twelve checks in 1,279 s (21 min 19 s) on an otherwise idle machine (e5e98d6:
+1,659 s while run W's last repair shared the machine at 12 threads); global placement, with its
+tie-cell check, is most of it.
 
 Other targets: `make place` (through detailed placement with reports, picture and checks),
 `make cts`, `make global-route`, `make route` (the router's first pass), `make eco` (timing,
