@@ -147,6 +147,48 @@ The five worst endpoints at slow in func on the last ECO's extraction, all in la
     u_trellis.gen_lane[1].u_lane.stage2_combined_im[70]$_DFF_PN0_   0.02
     u_trellis.gen_lane[1].u_lane.stage2_combined_re[68]$_DFF_PN0_   0.02
 
+From the last repair's and the last ECO's logs (``5_4_electrical.log``, ``5_5_upsize.log``)::
+
+    electrical: 0 slew and capacitance misses on the routed repair's extraction
+    upsize: fanout56207 sg13g2_buf_2 to sg13g2_buf_8 (output slew 0.686 ns)
+    electrical: 2 cells on failing paths take a larger size
+    electrical: skew: u_trellis.gen_lane[1].u_lane.stage2_combined_re[37]$_DFF_PN0_ misses by 0.232 ns, outgoing 2.531 ns, hold 1.083 ns, 3 buffers on its clock
+    electrical: skew: 42 registers take a later clock
+    [INFO RSZ-0038] Inserted 11 buffers in 14 nets.
+    electrical: 133 nets to route again
+    upsize: fanout56487 sg13g2_buf_1 to sg13g2_buf_4 (output slew 1.385 ns)
+    upsize: 14 cells on failing paths take a larger size
+    worst slack max 0.00
+    upsize: 0 slew and capacitance misses
+    upsize: 32 nets to route again
+
+The worst setup path of the release run (slow, func), without its clock trees: lane 1's first stage
+into its second, launched 2.876 ns and captured 2.593 ns after the edge, the capture register
+delayed by its skew buffers::
+
+    u_trellis.gen_lane[1].u_lane.stage1_residual_re[33]$_DFF_PN0_/Q (sdfrbpq_2)   0.40   3.28 v
+    _097648_/Y (sg13g2_nand4_1)                    13.6 fF   0.33   3.83 v
+    _097654_/Y (sg13g2_nand2_2)                    69.8 fF   0.20   4.26 ^
+    ... buffer and rebuffer chain (buf_8, buf_16), nand2, inv_8 ...
+    _109822_/X (sg13g2_xor2_1)                     29.3 fF   0.44   6.90 ^
+    _109888_/Y (sg13g2_xnor2_1)                    37.2 fF   0.45   8.12 ^
+    _110122_/Y (sg13g2_a21oi_1)                    15.4 fF   0.22   9.47 ^
+    place34629/X (sg13g2_buf_8)                    76.6 fF   0.23   9.70 ^
+    u_trellis.gen_lane[1].u_lane.stage2_combined_im[35]$_DFF_PN0_/D               9.71
+    required 9.7143 (uncertainty -0.225, reconvergence +0.184, setup -0.338)   slack 0.0021
+
+The worst hold paths of the release run, without their clock trees (fast)::
+
+    shift: scan_in[7] -> input50983 (sg13g2_buf_4) -> u_ahb_config.error_first$_DFF_PN0_/SCD
+        arrival 0.3489, required 0.2838 (hold 0.0943, uncertainty 0.05)     slack 0.0651
+    func:  s_axis_tdata[7] -> input50969 (sg13g2_buf_4) -> hold53864 (sg13g2_dlygate4sd3_1)
+           -> u_input_buffer.beat_word[7]$_DFF_PN0_/D
+        arrival 1.4318, required 1.3314                                    slack 0.1004
+
+Not checked in run W: the kit's extra DRC rules and density (sign-off leaves them out at this size),
+the inside of the SRAMs (black boxes in DRC and LVS), and the strict antenna deck of the closing
+notes, which was not run.
+
 Clocks
 ------
 
