@@ -813,7 +813,8 @@ are built as follows.
    * - Buffer spacing
      - 400 µm along long branches
    * - Layers
-     - Metal4 and Metal5, which have a quarter of the lower layers' resistance
+     - Metal4 and Metal5, which have a quarter of the lower layers' resistance, and TopMetal1 for
+       the nets that the clock routing stage routes again
    * - Wire values
      - Estimated at 1.15 Ω/µm and 0.165 fF/µm before the corner's capacitance scale, as extracted
        on run V's routed tree (clock nets over 700 µm), in place of the technology's 0.515 Ω/µm
@@ -838,6 +839,10 @@ are built as follows.
    * - Last ECO
      - On the last repair's own extraction, the same resizing of cells on failing paths, with no
        new net, and only the resized cells' nets routed again
+   * - Clock routing
+     - After the last ECO, every tree net whose route is longer than 200 µm and 1.5 times the half
+       perimeter of its pins is routed again with TopMetal1 open to it. The SRAMs block Metal4, so
+       a tree net that must cross one vertically goes round it on Metal4 and Metal5
 
 The tree builder places each clock gate at its sinks, but it balances the gated trees against the
 ungated one by whole levels, and the register arrivals of run Q's tree spread over 0.64 ns at slow

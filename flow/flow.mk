@@ -149,6 +149,15 @@ $(ROUTE): $(STAMPS)/route.sha
 	$(call run,5_2_route,$(OPENROAD) flow/scripts/detail_route.tcl)
 	@grep -E "^antenna round|Total number of violations" $(LOGS)/5_2_route.log | tail -4
 
+# a routed stage's extraction and its timing in both modes on it
+# $(call routed_reports,STAGE)
+define routed_reports
+	$(call run,$(1)_extract,STAGE=$(1) $(OPENROAD) flow/scripts/extract.tcl)
+	$(call run,$(1)_func,MODE=func STAGE=$(1) SPEF=$(BUILD)/$(1).spef $(OPENROAD) flow/scripts/report_mode.tcl)
+	$(call run,$(1)_shift,MODE=shift STAGE=$(1) SPEF=$(BUILD)/$(1).spef $(OPENROAD) flow/scripts/report_mode.tcl)
+	@grep -hE "^(func|shift) " $(LOGS)/$(1)_func.log $(LOGS)/$(1)_shift.log
+endef
+
 ECO := $(BUILD)/5_3_eco.odb
 .PHONY: eco
 eco: $(ECO)
@@ -165,10 +174,7 @@ $(eval $(call stamp,eco,$(ECO_INPUT) $(ECO_SPEF) $(FINISH_COMMON) $(SHIFT_SDC) f
 $(ECO): $(STAMPS)/eco.sha
 	$(call run,5_3_eco,$(OPENROAD) flow/scripts/eco.tcl)
 	@grep -E "^eco:|^antenna round|^worst slack|^tns|^Design area" $(LOGS)/5_3_eco.log | tail -8
-	$(call run,5_3_eco_extract,STAGE=5_3_eco $(OPENROAD) flow/scripts/extract.tcl)
-	$(call run,5_3_eco_func,MODE=func STAGE=5_3_eco SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD) flow/scripts/report_mode.tcl)
-	$(call run,5_3_eco_shift,MODE=shift STAGE=5_3_eco SPEF=$(BUILD)/5_3_eco.spef $(OPENROAD) flow/scripts/report_mode.tcl)
-	@grep -hE "^(func|shift) " $(LOGS)/5_3_eco_func.log $(LOGS)/5_3_eco_shift.log
+	$(call routed_reports,5_3_eco)
 
 # the electrical repair comes last, on the routed repair's extraction
 ELECTRICAL := $(BUILD)/5_4_electrical.odb
@@ -178,10 +184,7 @@ $(eval $(call stamp,electrical,$(ECO) $(FINISH_COMMON) $(SHIFT_SDC) flow/eco_set
 $(ELECTRICAL): $(STAMPS)/electrical.sha
 	$(call run,5_4_electrical,$(OPENROAD) flow/scripts/electrical.tcl)
 	@grep -E "^electrical:|^antenna round" $(LOGS)/5_4_electrical.log
-	$(call run,5_4_electrical_extract,STAGE=5_4_electrical $(OPENROAD) flow/scripts/extract.tcl)
-	$(call run,5_4_electrical_func,MODE=func STAGE=5_4_electrical SPEF=$(BUILD)/5_4_electrical.spef $(OPENROAD) flow/scripts/report_mode.tcl)
-	$(call run,5_4_electrical_shift,MODE=shift STAGE=5_4_electrical SPEF=$(BUILD)/5_4_electrical.spef $(OPENROAD) flow/scripts/report_mode.tcl)
-	@grep -hE "^(func|shift) " $(LOGS)/5_4_electrical_func.log $(LOGS)/5_4_electrical_shift.log
+	$(call routed_reports,5_4_electrical)
 	@grep -c VIOLATED $(BUILD)/reports/5_4_electrical_*_electrical.rpt || true
 	$(MAKE) --no-print-directory check-slices STAGE=5_3_eco
 
@@ -196,14 +199,25 @@ $(eval $(call stamp,upsize,$(ELECTRICAL) $(BUILD)/5_4_electrical.spef $(FINISH_C
 $(UPSIZE): $(STAMPS)/upsize.sha
 	$(call run,5_5_upsize,$(OPENROAD) flow/scripts/upsize.tcl)
 	@grep -E "^upsize|^antenna round" $(LOGS)/5_5_upsize.log
-	$(call run,5_5_upsize_extract,STAGE=5_5_upsize $(OPENROAD) flow/scripts/extract.tcl)
-	$(call run,5_5_upsize_func,MODE=func STAGE=5_5_upsize SPEF=$(BUILD)/5_5_upsize.spef $(OPENROAD) flow/scripts/report_mode.tcl)
-	$(call run,5_5_upsize_shift,MODE=shift STAGE=5_5_upsize SPEF=$(BUILD)/5_5_upsize.spef $(OPENROAD) flow/scripts/report_mode.tcl)
-	@grep -hE "^(func|shift) " $(LOGS)/5_5_upsize_func.log $(LOGS)/5_5_upsize_shift.log
+	$(call routed_reports,5_5_upsize)
 	@grep -c VIOLATED $(BUILD)/reports/5_5_upsize_*_electrical.rpt || true
 
-# the finished layout is the last ECO's, unless a run names another database
-FINAL_INPUT ?= $(UPSIZE)
+# the clock tree nets that detour round the SRAMs are routed again, with TopMetal1 open to them
+$(BUILD)/5_5_upsize.spef: $(UPSIZE)
+	@test -f $@
+CLOCK_ROUTE := $(BUILD)/5_6_clock_route.odb
+.PHONY: clock-route
+clock-route: $(CLOCK_ROUTE)
+$(eval $(call stamp,clock_route,$(UPSIZE) $(BUILD)/5_5_upsize.spef $(FINISH_COMMON) $(SHIFT_SDC) flow/eco_settings.tcl \
+  flow/scripts/clock_route.tcl flow/scripts/report_mode.tcl))
+$(CLOCK_ROUTE): $(STAMPS)/clock_route.sha
+	$(call run,5_6_clock_route,$(OPENROAD) flow/scripts/clock_route.tcl)
+	@grep -E "^clock_route|^antenna round" $(LOGS)/5_6_clock_route.log
+	$(call routed_reports,5_6_clock_route)
+	@grep -c VIOLATED $(BUILD)/reports/5_6_clock_route_*_electrical.rpt || true
+
+# the finished layout is the clock routing stage's, unless a run names another database
+FINAL_INPUT ?= $(CLOCK_ROUTE)
 export FINAL_INPUT
 $(eval $(call stamp,final,$(FINAL_INPUT) $(FINISH_COMMON) flow/scripts/finish.tcl))
 $(FINAL): $(STAMPS)/final.sha

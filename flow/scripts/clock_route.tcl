@@ -1,0 +1,129 @@
+source flow/scripts/load.tcl
+source flow/scripts/routing.tcl
+source flow/clock_settings.tcl
+source flow/route_settings.tcl
+source flow/finish_settings.tcl
+source flow/eco_settings.tcl
+open_routed $build/5_5_upsize.odb
+read_corner_spefs $build/5_5_upsize.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# nets of both clock trees, from the clock ports through buffers, inverters and clock gates
+proc clock_tree_nets {} {
+  set found [dict create]
+  foreach clock {core_clk fabric_clk} {
+    set port [get_property [get_clocks $clock] sources]
+    set port_net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    set nets [list [sta::find_net [$port_net getName]]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets end]
+      set nets [lreplace $nets end end]
+      set name [get_full_name $net]
+      if {[dict exists $found $name]} {
+        continue
+      }
+      dict set found $name [sta::sta_to_db_net $net]
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set library_cell [get_lib_cells -of_objects $cell]
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        if {[get_property $library_cell is_memory] || [get_property $pin is_register_clock]
+            || [llength $outputs] != 1} {
+          continue
+        }
+        set library_pin [get_lib_pins [get_full_name $library_cell]/[get_property $pin lib_pin_name]]
+        if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]
+            || [get_property $library_pin is_clock]} {
+          set output_net [get_nets -of_objects $outputs]
+          if {$output_net ne "" && $output_net ne "NULL"} {
+            lappend nets $output_net
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# wire length of a routed net, vias aside
+proc wire_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous {}
+  set starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE]
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op in $starts} {
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous] == 2} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0])
+          + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    }
+  }
+  return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# half perimeter of a net's pins
+proc pin_spread {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# tree nets that detour: Metal4 is blocked over the SRAMs, so a tree net that must cross one
+# vertically goes round it. Run W's net to the survivor SRAMs' leaf buffers ran 1,918 um for pins
+# 748 um apart and slewed 330 ps at slow. Those wires go, and the nets are routed again with
+# TopMetal1, which crosses the SRAMs vertically, open to the clock
+set clock_detour_ratio 1.5
+set clock_detour_min_length 200
+set clock_detour_top_layer TopMetal1
+
+set tree [clock_tree_nets]
+puts "clock_route: [dict size $tree] tree nets"
+set touched [dict create]
+dict for {name net} $tree {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set length [wire_length $wire]
+  set spread [pin_spread $net]
+  if {$length > $clock_detour_min_length && $length > $clock_detour_ratio * $spread} {
+    puts [format "clock_route: %s routed %.0f um, pins %.0f um apart" $name $length $spread]
+    dict set touched $name $net
+  }
+}
+puts "clock_route: [dict size $touched] detoured tree nets"
+
+# the global router lays only nets without wires, so the rest keep their routes
+dict for {name net} $touched {
+  odb::dbWire_destroy [$net getWire]
+}
+set_routing_layers -signal $min_routing_layer-$route_top_layer -clock $clock_min_layer-$clock_detour_top_layer
+global_route -congestion_report_file $build/reports/5_6_clock_route_congestion.rpt -allow_congestion
+route_details 5_6_clock_route
+report_design_area
+write_db $build/5_6_clock_route.odb
+if {[catch {repair_routed_antennas 5_6_clock_route $antenna_rounds} message]} {
+  puts "clock_route: antenna round stopped, the database is the one before it: $message"
+} else {
+  write_db $build/5_6_clock_route.odb
+}
+
+# the same nets as routed now
+dict for {name net} $touched {
+  puts [format "clock_route: %s now %.0f um" $name [wire_length [$net getWire]]]
+}

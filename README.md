@@ -155,7 +155,8 @@ Other targets: `make place` (through detailed placement with reports, picture an
 `make cts`, `make global-route`, `make route` (the router's first pass), `make eco` (timing,
 electrical and antenna repair on the routed database, with its incremental route; `ECO_INPUT` names
 another routed database of the build folder), `make electrical` (the last repair, on the
-routed repair's extraction), `make upsize` (the last ECO, on the last repair's extraction), `make gds`, `make views` (LEF abstract, Liberty per
+routed repair's extraction), `make upsize` (the last ECO, on the last repair's extraction), `make clock-route` (the clock tree nets
+that detour round the SRAMs, routed again with TopMetal1), `make gds`, `make views` (LEF abstract, Liberty per
 corner, SPEF, netlist and SDC for the top level, with their check), `make outline` (the routed area
 and the outline that follows from it), `make signoff` (GDS, the routed floorplan, slice, scan,
 shift, exception, reset and clock checks, then the whole sign-off run; `SIGNOFF_FLAGS=--release` makes it a release run), `make bench`, `make mutants`,
