@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/clock_settings.tcl
+source flow/route_settings.tcl
 set_thread_count $::env(THREADS)
 set build $::env(BUILD)
 set stage $::env(STAGE)
@@ -73,6 +74,7 @@ if {![info exists clock_slew_limit_ps] || ![info exists clock_skew_target_ps]} {
 set failures {}
 set rows {}
 set slew_rows {}
+set diode_lines {}
 foreach clock {core_clk fabric_clk} {
   set port [get_property [get_clocks $clock] sources]
   set port_net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
@@ -83,6 +85,7 @@ foreach clock {core_clk fabric_clk} {
   set tree_cells 0
   set tree_buffers 0
   set other_loads {}
+  set diodes {}
   set unrouted {}
   while {[llength $nets] > 0} {
     lassign [lindex $nets end] net inverted
@@ -103,7 +106,10 @@ foreach clock {core_clk fabric_clk} {
       set library_cell [get_lib_cells -of_objects $cell]
       set outputs [get_pins -of_objects $cell -filter "direction == output"]
       set library_pin [get_lib_pins [get_full_name $library_cell]/[get_property $pin lib_pin_name]]
-      if {[get_property $library_cell is_memory]} {
+      # the antenna repair's diodes load a tree net like any wire and take no clock
+      if {[get_property $library_cell name] eq $antenna_diode} {
+        lappend diodes [get_full_name $pin]
+      } elseif {[get_property $library_cell is_memory]} {
         dict lappend sinks srams [list $pin $inverted]
       } elseif {[get_property $pin is_register_clock]} {
         dict lappend sinks registers [list $pin $inverted]
@@ -195,6 +201,9 @@ foreach clock {core_clk fabric_clk} {
     }
   }
   lappend slew_rows [list $clock [llength $tree_pins] $tree_cells $worst_slew $limit $worst_pin]
+  if {[llength $diodes] > 0} {
+    lappend diode_lines "$clock: [llength $diodes] antenna diodes on tree nets, such as [lrange $diodes 0 4]"
+  }
 }
 
 # report
@@ -228,6 +237,9 @@ foreach row $slew_rows {
     [expr {$limit eq "" ? "none" : [format %.0f $limit]}] $pin]
 }
 puts $handle ""
+foreach line $diode_lines {
+  puts $handle $line
+}
 foreach failure $failures {
   puts $handle "FAIL $failure"
 }
