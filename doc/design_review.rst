@@ -6,7 +6,7 @@ The plan was reviewed against the requirements by working concrete failing cases
 budgets, limits, error cases, resets and mode changes. Cases R1 to R9 came from the first review,
 S1 to S4 from a second review of the revised plan, F1 to F5 from a review of the floorplan
 change that blocks the corners beyond the input pair (run R's placement against run Q's), and T1 from
-the worst path of release 1.1 (run T). Runs named ``+test=...`` are runs of the
+the worst path of run T, on which release 1.1 was first declared. Runs named ``+test=...`` are runs of the
 top-level testbench.
 
 .. list-table::

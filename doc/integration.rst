@@ -6,17 +6,14 @@ Silverbell-EQ is a flat hard block on IHP SG13G2 with its sample stream on the w
 decisions on the east edge and its configuration, clocks, resets and scan on the south edge. It runs
 on two asynchronous clocks, is powered through TopMetal1 straps that are also its supply pins, and
 leaves a 180 µm square at its north-east corner to the chip's process monitor and thermal sensor.
-The outline was frozen at 2,309.76 x 1,776.60 µm at RTL freeze. The figures below are those of run T
-(``runs/closure_T.rst``), release 1.1 at commit 6cc3f72, whose routed result its own sign-off release
-run judged. Figures that run T did not produce name their own run (run Q is release 1.0 at
-bd8f1c7). The block is not signed off (README).
+The outline was frozen at 2,309.76 x 1,776.60 µm at RTL freeze. The figures below are those of run Y
+(``runs/closure_Y.rst``), release 1.1 at commit 4ad204e, whose routed result its own sign-off release
+run judged. Figures that run Y did not produce name their own run. Release 1.1 was first declared
+on run T at 6cc3f72, and release 1.0 is run Q at bd8f1c7. The block is not signed off (README).
 
-Run W (``runs/closure_W.rst``, commit a5572da) is the newest build and is not a release; these notes
-do not yet carry its figures. Its clock trees are estimated with the wire values extracted from
-run V's routed tree and are about 0.6 ns deeper than run V's at slow: its views check read ``core_clk`` insertion delays of 2.591 to
-3.058 ns at slow, 1.664 to 2.017 ns at typical and 1.141 to 1.400 ns at fast in the timing models,
-and ``fabric_clk`` 0.582 to 0.672, 0.375 to 0.444 and 0.262 to 0.310 ns, against run T's figures
-below. A top level built against run W's views takes its latencies from those views.
+Run Y's clock trees were built with the wire values extracted from a routed tree, and its
+``core_clk`` insertion delay at slow is about 0.7 ns longer than run T's. A top level that was
+balanced against run T's views must take its latencies again from run Y's.
 
 
 Clocks
@@ -47,7 +44,7 @@ insertion delay from the clock pin to the registers and SRAM clock pins is given
 models as a minimum and a maximum clock tree path. The sign-off run measures the mean arrival at the
 registers, which is also the reference of the port budgets below.
 
-.. list-table:: Clock insertion delay, run T
+.. list-table:: Clock insertion delay, run Y
    :header-rows: 1
 
    * - Clock
@@ -56,28 +53,28 @@ registers, which is also the reference of the port budgets below.
      - Sign-off, mean arrival at the registers (ns)
    * - ``core_clk``
      - slow
-     - 1.881 to 2.270
-     - 2.165
+     - 2.591 to 2.987
+     - 2.778
    * - ``core_clk``
      - typical
-     - 1.202 to 1.531
-     - 1.389
+     - 1.664 to 1.947
+     - 1.772
    * - ``core_clk``
      - fast
-     - 0.837 to 1.094
-     - 0.947
+     - 1.141 to 1.345
+     - 1.212
    * - ``fabric_clk``
      - slow
-     - 0.383 to 0.423
-     - 0.449
+     - 0.582 to 0.672
+     - 0.705
    * - ``fabric_clk``
      - typical
-     - 0.244 to 0.279
-     - 0.288
+     - 0.375 to 0.444
+     - 0.452
    * - ``fabric_clk``
      - fast
-     - 0.170 to 0.195
-     - 0.199
+     - 0.262 to 0.310
+     - 0.312
 
 The model figures carry no derate and cover the rising and the falling edge. The sign-off figures
 include its 5% derate, taken midway between early and late.
@@ -194,14 +191,14 @@ Every asynchronous path of the block keeps a bound. Each mode bounds such a path
 ``set_max_delay -ignore_clock_latency`` and removes its hold requirement with ``set_false_path
 -hold``, and it holds ``scan_mode`` and ``scan_en`` by case analysis. Neither mode has a clock group,
 a multicycle path or a false path for setup. The table gives the timing endpoints that each
-exception reaches on run T's routed database (release 1.1 at 6cc3f72). A bound and the hold false
+exception reaches on run Y's routed database (release 1.1 at 4ad204e). A bound and the hold false
 path beside it name the same objects and reach the same endpoints, so they share a row. The
 endpoint kinds are register data pins (``D``), scan pins (``SCD`` and ``SCE``, the test enables of
 the clock gates among them), reset pins with recovery and removal checks, output ports, and the
 inputs of antenna diodes and of cells that a constant blocks, at which a bounded path ends with no
 check. No exception reaches an SRAM pin or a clock gate's enable.
 
-.. list-table:: Timing exceptions and the endpoints they reach, run T
+.. list-table:: Timing exceptions and the endpoints they reach, run Y
    :header-rows: 1
    :widths: 7 21 26 18 28
 
@@ -212,7 +209,7 @@ check. No exception reaches an SRAM pin or a clock gate's enable.
      - Reason
    * - func
      - 7.5 ns from ``scan_in[7:0]``
-     - 11: scan pins, 7 on ``core_clk`` and 1 on ``fabric_clk``, and 3 inputs with no check
+     - 13: scan pins, 7 on ``core_clk`` and 1 on ``fabric_clk``, and 5 inputs with no check
      - Scan pins
      - Scan data moves only in shift, so in func a scan input needs only a start point and a bound.
    * - func
@@ -241,20 +238,21 @@ check. No exception reaches an SRAM pin or a clock gate's enable.
      - The same holds in this direction.
    * - func
      - ``scan_mode`` at 0
-     - 6,604 held: 6,577 reset pins and ``D`` of the 27 port registers that the port clear reaches
+     - 6,779 held: 6,750 reset pins, ``D`` of the 27 port registers that the port clear reaches, and
+       2 inputs with no check
      - Not judged
      - In mission mode the core's resets come from the reset synchronizer.
    * - func
      - ``scan_en`` at 0
-     - 6,902 held: 6,890 scan enable pins, 6,802 on ``core_clk`` and 88 on ``fabric_clk``, and 12
+     - 7,075 held: 7,063 scan enable pins, 6,975 on ``core_clk`` and 88 on ``fabric_clk``, and 12
        inputs with no check
      - Not judged
      - In mission mode no chain shifts, and the clock gates follow their own enables.
    * - shift
      - 40 ns from the functional inputs (``s_axis_*``, ``m_axis_tready``, ``ahb_*``,
        ``fabric_rst_n``)
-     - 282: ``D`` pins, 187 on ``core_clk`` and 17 on ``fabric_clk``, 77 reset pins of the fabric
-       domain, and 1 input with no check
+     - 281: ``D`` pins, 187 on ``core_clk`` and 17 on ``fabric_clk``, and 77 reset pins of the fabric
+       domain
      - Anything but scan pins and scan outputs
      - The functional ports hold still while the chains shift.
    * - shift
@@ -264,7 +262,8 @@ check. No exception reaches an SRAM pin or a clock gate's enable.
      - The functional ports hold still while the chains shift.
    * - shift
      - 40 ns from ``core_rst_n``
-     - 6,578: 6,577 reset pins on ``core_clk`` and ``D`` of ``u_reset_sync.first_stage``
+     - 6,753: 6,750 reset pins on ``core_clk``, ``D`` of ``u_reset_sync.first_stage`` and 2 inputs
+       with no check
      - Reset pins and the reset synchronizer's first stage
      - ``scan_mode`` passes the pin straight to the core's reset pins, and the tester does not time it
        to ``core_clk``. The pin still feeds the synchronizer's first stage, whose output the bypass
@@ -278,36 +277,36 @@ check. No exception reaches an SRAM pin or a clock gate's enable.
        its registers 0.7 to 1.7 ns before the core tree.
    * - shift
      - ``scan_mode`` at 1
-     - 6,604 held, as in func
+     - 6,779 held, as in func
      - Not judged
      - The reset synchronizers are bypassed, so the tester controls the flops' resets.
    * - shift
      - ``scan_en`` at 1
-     - 6,902 held, as in func
+     - 7,075 held, as in func
      - Not judged
      - The chains are selected and the clock gates are open.
 
-In func each crossing bound also reaches one scan pin. In run T chain 7 starts at ``SCD`` of
+In func each crossing bound also reaches one scan pin. In run Y chain 7 starts at ``SCD`` of
 ``u_ahb_config.error_first`` in the fabric domain, and func gives every scan input a delay against
 ``core_clk``, so the path from ``scan_in[7]`` counts as a crossing into ``fabric_clk``. The bound
 from the scan inputs covers the same path. Chain 7 enters the core domain through
-``scan_lockup_latch``, which ``fabric_clk`` clocks, at ``SCD`` of ``u_status_link.held_word[38]``,
+``scan_lockup_latch``, which ``fabric_clk`` clocks, at ``SCD`` of ``u_status_link.request``,
 and only the crossing bound covers that path. Func never selects either scan input, and both paths
 keep a bound of 7.5 ns, so the crossing rule admits scan pins. Naming the crossing endpoints in the
 constraints instead would need the lockup latch, which exists only from scan stitching on, while
 every stage from the floorplan reads the same constraints.
 
-Summed over the exceptions, these are 176 endpoints in func and 13,835 in shift. The 14,011 in all
-against 41,907 timed endpoints (20,955 in func and 20,952 in shift) are the sign-off's recorded
+Summed over the exceptions, these are 180 endpoints in func and 14,183 in shift. The 14,363 in all
+against 42,948 timed endpoints (21,476 in func and 21,472 in shift) are the sign-off's recorded
 ``excepted_endpoints`` and ``timed_endpoints``. The sign-off counts, for each path exception, the
 distinct endpoints of its setup and hold paths at the slow corner and adds the counts over
 exceptions and modes. Every endpoint of a bound and its hold false path is therefore counted twice,
-and the core's 6,577 reset pins in shift alone give 13,154 of the sum. Counted once in each mode,
-87 endpoints are excepted in func and 6,924 in shift. Case analysis is not part of the figure.
+and the core's 6,750 reset pins in shift alone give 13,500 of the sum. Counted once in each mode,
+89 endpoints are excepted in func and 7,098 in shift. Case analysis is not part of the figure.
 
 The report reads any database of the build folder, for example the routed one::
 
-    MODE=func STAGE=5_4_electrical THREADS=2 BUILD=build/flow openroad -no_init -threads 2 -exit flow/scripts/report_exceptions.tcl
+    MODE=func STAGE=5_6_clock_route THREADS=2 BUILD=build/flow openroad -no_init -threads 2 -exit flow/scripts/report_exceptions.tcl
 
 It holds every path exception back while it reads the mode's constraints, puts the bounds back, and
 asks the timer for the endpoints of every setup and hold path that each exception selects on its
@@ -331,13 +330,13 @@ signal pin is a 0.20 x 0.72 µm rectangle that touches the edge, on Metal3 on th
 and on Metal2 on the south edge. The block's tracks on Metal1 to Metal5 run every 0.48 µm in x and
 every 0.42 µm in y from its origin, and its pin centres lie on them. Placed at an origin on a
 multiple of 0.48 µm in x and 0.42 µm in y, the block puts its pins on a top level with the same
-tracks. The north edge has no pin. The tables below are generated from run T's abstract, and run
-T's views check found them equal to it.
+tracks. The north edge has no pin. The tables below are generated from run V's abstract, and run
+Y's views check found them equal to run Y's abstract.
 
 .. include:: generated/pins.rst
 
 Signals inside the block are routed on Metal2 to TopMetal1, and the clock trees on Metal4 and
-Metal5. Nothing of the block is on TopVia2 or TopMetal2. The abstract obstructs the whole outline
+Metal5, with TopMetal1 on the 17 tree nets that cross the SRAMs. Nothing of the block is on TopVia2 or TopMetal2. The abstract obstructs the whole outline
 except the keep-out on every layer from Metal1 to TopMetal1, and leaves only a clearance of the
 layer's minimum spacing around each pin, so the top level reaches a pin from outside the block and
 routes over it on TopMetal2 alone.
@@ -383,10 +382,10 @@ more than 50 µm must be at least 5 µm apart (the kit's TM2.bR), in power strap
 block checks nothing on TopMetal2, because it has nothing there.
 
 The static drop limit is 3% of the supply on each rail, and the block's drop and the top level's
-drop to the block's pins add. From ideal supplies on its TopMetal1 pins, run T's sign-off found
-0.26% (3.07 mV) on ``VDD`` and 1.21% (14.5 mV) on ``VSS`` at the workload's power of 86.85 mW at
+drop to the block's pins add. From ideal supplies on its TopMetal1 pins, run Y's sign-off found
+0.42% (5.07 mV) on ``VDD`` and 0.53% (6.35 mV) on ``VSS`` at the workload's power of 89.34 mW at
 the typical corner. These figures rest on typical power alone and are estimates. They leave the top
-level 2.74% (32.9 mV) on ``VDD`` and 1.79% (21.5 mV) on ``VSS`` at the block's pins.
+level 2.58% (30.9 mV) on ``VDD`` and 2.47% (29.7 mV) on ``VSS`` at the block's pins.
 
 
 Layout
@@ -423,21 +422,24 @@ Scan
    * - ``scan_out[7:0]``
      - Chain outputs
 
-.. list-table:: Scan chains, run T
+.. list-table:: Scan chains, run Y
    :header-rows: 1
 
    * - Chain
      - Content
      - Length
-   * - 0 to 6
+   * - 0 to 3
      - Core-domain flops
-     - 861 flops each
+     - 883 flops each
+   * - 4 to 6
+     - Core-domain flops
+     - 882 flops each
    * - 7
-     - The fabric-domain flops, the lockup latch, then core-domain flops
-     - 860 flops and the latch
+     - The 88 fabric-domain flops, the lockup latch, then 794 core-domain flops
+     - 882 flops and the latch
 
 Every flop of the block is on a chain. The chains are shifted with ``scan_mode`` and ``scan_en``
-at 1 and both clocks at 40 ns, so one load or unload takes 861 cycles (34.4 µs). The shift budgets
+at 1 and both clocks at 40 ns, so one load or unload takes 883 cycles (35.3 µs). The shift budgets
 are in the port timing table. ``scan_in[7]`` is timed against ``fabric_clk`` and every other scan
 port against ``core_clk``. The block's constraints time func and shift only, and capture with
 ``scan_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own.
@@ -487,14 +489,15 @@ database is checked under that name. Without make, the same check is
 prints one line for each group of registers with its count and largest distance, then a summary
 such as::
 
-    slices: 2746 registers, largest distance 0.00 um, limit 7.56 um (two rows)
+    slices: 3067 registers, largest distance 0.00 um, limit 7.56 um (two rows)
     slice check passed
 
 and writes every register's distance to ``reports/STAGE_slices.txt``. It fails, with a line for each
 of up to 20 faults, when a sliced register lies more than two rows (7.56 µm) from its site, is not
 placed, or is missing, which means that placement or an ECO moved, removed or renamed a register that
-the timing of the lanes and the SRAM read paths depends on. On run T the check passes after the
-routed repair and again after the last electrical repair, with all 2,746 registers at their sites.
+the timing of the lanes and the SRAM read paths depends on. The check passes on run Y's
+routed repair, last ECO and clock routing stage, with all 3,067 registers at their sites. The last
+repair between them was not checked on its own database.
 
 
 Hand-off views
@@ -552,23 +555,23 @@ the models as pins without arcs.
      - Run
      - Not run
    * - Abstract
-     - The views check on run T: outline, every port as a pin on its edge and layer, ``VDD`` and
+     - The views check on run Y: outline, every port as a pin on its edge and layer, ``VDD`` and
        ``VSS`` on TopMetal1 alone, antenna figures, obstructions covering every layer from Metal1 to
        TopMetal1 but the keep-out and the pins' clearance, nothing above, the overlap outline, and the
        pin table above against the abstract. A trial top level in OpenROAD with a 120 µm macro in the
-       keep-out: check_placement is clean, a TopMetal2 grid joins all 19 straps (274 vias in run T),
+       keep-out: check_placement is clean, a TopMetal2 grid joins all 19 straps (274 vias in run Y),
        and 8 routes to pins on the west, south and east edges and to the macro end with no violation.
      - Any other vendor's reader. A standard cell in the keep-out fails OpenROAD's placement check,
        as described above.
    * - Models
-     - The views check on run T: every port with its direction, pin capacitance, arcs against the
+     - The views check on run Y: every port with its direction, pin capacitance, arcs against the
        port's clock, both clocks' insertion delay, fast below slow (at 59 outputs). Once, on run M's
        models, against the timer on the block at the slow corner: ``s_axis_tvalid`` setup 0.998 ns
        and hold 1.547 ns agreed to the picosecond, and ``m_axis_tvalid`` clock-to-output was 5.020 ns
-       in the model and 5.030 ns in the timer; that comparison was not repeated on runs P, Q and T.
+       in the model and 5.030 ns in the timer; that comparison was not repeated on later runs.
      - No arc-by-arc comparison with flat timing, and no power or noise figures.
    * - Constraints
-     - The views check on run T: every budget, driver, load, period and uncertainty compared with the
+     - The views check on run Y: every budget, driver, load, period and uncertainty compared with the
        locked limits (165 port budgets in func, 16 in shift), every budget against a reference
        register, the models' constraints equal to func less the clock drivers and derates, and a plain
        OpenSTA session that reads each file with nothing sourced and finds check_setup clean.
@@ -582,9 +585,9 @@ the models as pins without arcs.
        was compared once with the sign-off's typical extraction and differed only in its date.
      - No extraction with the kit's own corner rules.
    * - Layout
-     - Run T's sign-off release run: routing and antennas pass, and DRC passes on the KLayout deck
+     - Run Y's sign-off release run: routing and antennas pass, and DRC passes on the KLayout deck
        that sign-off runs, with the SRAMs as black boxes, so these results rest on the kit's SRAM
-       abstracts. LVS passes on run T with the SRAMs as black boxes.
+       abstracts. LVS passes on run Y with the SRAMs as black boxes.
      - Density and the kit's extra rules.
 
 Every check of ``make views`` fails its run when a view is wrong, and each was seen to fail on a
@@ -594,4 +597,5 @@ without capacitance, a budget of 2.5 ns in place of 3.0 ns, a port delay without
 register, a sourced file of the sign-off installation, a clock driver left in the models'
 constraints, a wrong capacitance scale, a keep-out closed to the trial's router and a supply pin on
 the wrong layer. On run P's views it failed on the committed pin table, which was still run M's,
-and on run T's views on the table of runs P and Q, each time until the table was generated again.
+on run T's views on the table of runs P and Q, and on run V's views on run T's table, each time
+until the table was generated again.

@@ -603,6 +603,36 @@ tree with placement parasitics, and H has global-route parasitics.
      - sign-off routing passes
      - 1,489,218
      - closure_W
+   * - X
+     - 8f8960b, clean clone, empty build folder (run W's scripts)
+     - detailed route with its antenna round, extracted; stopped in the routed repair
+     - -0.37 (run W's figures at every stage, same extraction)
+     - -8.03
+     - 0.04
+     - none
+     - not recorded
+     - 1,369,008 after detailed placement
+     - closure_Y
+   * - W2
+     - 88fc9dc's clock routing stage on run W's last ECO, scratch folder, three threads
+     - clock routing, extracted before its antenna round
+     - 0.002
+     - 0
+     - 0.037 (fast)
+     - none
+     - 0 router violations
+     - not recorded
+     - closure_Y
+   * - Y
+     - run W through its last ECO; clock routing and after at 88fc9dc, routed checks and sign-off at 4ad204e
+     - clock routing, extracted; views, routed checks, sign-off release run (release 1.1)
+     - 0.002 (sign-off: 0.00216)
+     - 0
+     - 0.029 (sign-off: 0.0288, func, fast)
+     - none
+     - sign-off routing passes
+     - 1,489,218
+     - closure_Y
 
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
 design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).

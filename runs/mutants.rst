@@ -245,3 +245,9 @@ stay undecided at 45 to 90 times the proof's own limit, and 105 is shown to chan
 point. So more patience would not move the control figure, and the configuration is given no
 ``patience`` line. All seven stay survivors for the reasons in the table under *Survivors*, and
 the miss stays in ``signoff/pending``. The proofs were not tried beyond 1,800 s.
+
+The same patience run was repeated at 8f8960b with signoff 1.6d, to see whether the newer version
+lifts the limit (``signoff run build/mutants6/silverbell_eq.toml --only mutants -j 3``,
+579 s). It gave the same verdicts, 28 of 30 with one other proved equivalent and 13 of 20 in
+control logic with none, and the same seven survivors. Its logged proof commands still carry
+``prlimit --cpu=20`` (51 commands) and ``--cpu=24`` (11), so patience still does not reach them.

@@ -8,67 +8,70 @@ Python reference model in `model/`.
 
 ![Routed block](runs/route.png)
 
-The picture is the routed design of run W (`runs/closure_W.rst`) on the frozen outline: the input
-pair on the west edge with its 240 um channel and the blocked corner north of it, the survivor SRAM
-column on the east edge under the north-east keep-out, lanes, state bank, estimator and front end
-between them, and TopMetal1 supply straps across the whole block.
+The picture is the routed design of run Y (`runs/closure_Y.rst`), release 1.1, on the frozen
+outline: the input pair on the west edge with its 240 um channel and the blocked corner north of it,
+the survivor SRAM column on the east edge under the north-east keep-out, lanes, state bank,
+estimator and front end between them, and TopMetal1 supply straps across the whole block.
 
-**The block is not signed off.** The newest build is run W at commit a5572da, and it is not a
-release. Run W is `make signoff THREADS=12` in a clean clone at e5e98d6, with run V's synthesis
-reused because its inputs had not changed; it carries a scan stitch that keeps a synchronizer's
-first stage off the cell before the lockup latch, clock wires estimated with the values extracted
-from run V's tree, and resizing of slow cells on failing paths in the last repair. The clone moved
-to f5b4ab6 after the last repair (a last ECO stage, `flow/scripts/upsize.tcl`) and to a5572da (the
-pending list) before its release run; make reran no stage whose inputs had not changed. Its release
-run (`signoff run --release` at a5572da, started by hand once the GDS stood) gave SIGNOFF FAIL with 29 groups passing and one failing: the control-logic mutants (13 of 20, the bench locked).
-Setup at slow, electrical and crossings, open in run V, pass. Releases 1.1 (6cc3f72, run T) and 1.0
-(bd8f1c7, run Q) stay buildable and neither is signed off.
+**Release 1.1 is commit 4ad204e (run Y), and it is not signed off.** Its sign-off release run gave
+SIGNOFF FAIL with 29 groups passing and one failing: the control-logic mutants (13 of 20 against a bar of
+14, the same seven survivors; the bench is locked for this release). The project's clock report
+fails on the spread of `core_clk` at its registers (0.391 ns at slow against 0.30 ns), which the
+registers that the last repair delays on purpose set. Every other sign-off group and project check
+passes. Run Y is run W's routed database after its last ECO (run W: `make signoff THREADS=12` at
+e5e98d6 to f5b4ab6) with the clock routing stage and everything after it built by `make signoff
+THREADS=12 SIGNOFF_FLAGS=--release` at 88fc9dc; the clone moved to 4ad204e (the clock report's
+handling of antenna diodes) before the routed checks and the release run. Run X, a clean checkout of
+8f8960b with an empty build folder, rebuilt run W's stages to the same figures and the same routed
+extraction up to its routed repair, where it was stopped for run Y. This replaces the earlier
+declaration of release 1.1 at 6cc3f72 (run T). Release 1.0 (bd8f1c7, run Q) stays buildable, and
+neither is signed off.
 
 ## Targets against results
 
-Figures marked run W come from the flow stages of its `make signoff`, the routed checks of the same
-make, and its sign-off release run at a5572da (`runs/closure_W.rst`). Its record run (`--record` on
-size, bench, placement, slack, power, constrained, exceptions and routing, started at f5b4ab6
-beside the first release run) wrote `runs/signoff.csv`. The flow reads every corner as sign-off
-does (capacitance 1.12 times nominal at slow and 0.88 at fast), so its stage figures are on
-sign-off's scale; figures on placement and global-route parasitics are estimates.
+Figures marked run Y come from the flow stages of run W and run Y (`runs/closure_W.rst`,
+`runs/closure_Y.rst`), the routed checks of run Y's `make signoff` and its sign-off release run at
+4ad204e. `runs/signoff.csv` is run W's record run (f5b4ab6); the release run's record group passes
+against it, so it was not recorded again. The flow reads every corner as sign-off does (capacitance
+1.12 times nominal at slow and 0.88 at fast), so its stage figures are on sign-off's scale; figures
+on placement and global-route parasitics are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | met, 0.00214 ns. Stages: -0.23 ns placed, -0.28 ns after the tree, -0.59 ns after repair on the global routes, -0.37 ns routed, -0.232 ns after the routed repair, -0.385 ns after the last repair (a new buffer of its electrical pass on 0.22 pF), 0.002 ns after the last ECO, which resized 14 cells. Eight passes: run T -0.401 ns, run V -0.084 ns | run W, release run at a5572da |
-| Core clock, typical corner | setup met | met | run W |
-| Recovery, slow corner | met | met | run W |
-| Hold, every corner, both modes | met | met; worst 0.065 ns (shift, fast) | run W |
-| Clock trees | slew at most 150 ps at typical at the clock pins; spread of `core_clk` at its registers at most 0.30 ns at slow | sign-off's clock check passes; the project's clock report fails at slow: `core_clk` registers 2.816 to 3.207 ns (spread 0.392 ns; run V 0.663 ns), which counts the 42 registers that the last repair delays on purpose, and 2 tree pins over 210 ps, the inputs of two leaf buffers of the ungated tree at 329.5 and 320.5 ps (run V: 16 up to 299.2 ps); `fabric_clk` 0.079 ns | run W, clock report on the last ECO's SPEF |
-| Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | run W's release run |
+| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | met, 0.00216 ns. Stages: -0.23 ns placed, -0.28 ns after the tree, -0.59 ns after repair on the global routes, -0.37 ns routed, -0.232 ns after the routed repair, -0.385 ns after the last repair, 0.002 ns after the last ECO and after the clock routing stage. Nine passes: run T -0.401 ns, run V -0.084 ns | run Y, release run at 4ad204e |
+| Core clock, typical corner | setup met | met, 1.558 ns | run Y |
+| Recovery, slow corner | met | met | run Y |
+| Hold, every corner, both modes | met | met; worst 0.0288 ns (func, fast; run W 0.065 ns), on a write-enable path into input SRAM A whose launch clock the clock routing stage made earlier | run Y |
+| Clock trees | slew at most 150 ps at typical at the clock pins; spread of `core_clk` at its registers at most 0.30 ns at slow | sign-off's clock check passes; the project's clock report fails at slow on the spread alone: `core_clk` registers 2.815 to 3.207 ns (0.391 ns; run W 0.392 ns, run V 0.663 ns), whose latest are the 42 registers that the last repair delays on purpose; no tree pin over 210 ps (worst 185.6 ps; run W 2 pins at 329.5 and 320.5 ps); `fabric_clk` 0.079 ns | run Y, clock report on its own extraction |
+| Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | run Y's release run |
 | Cycles per trellis step, `LANES` = 2 | at most 16 | 16 (`FIGURE symbol_cycles`) | same |
 | Estimator latency | within 650 cycles | 396 cycles (unit bench) | e33e02a |
-| Cells | about 32,000 (estimate) | 86,481 logic cells and 5,176 buffers and ties after synthesis (91,665 in all); `LANES` = 2 is the nearest | run V's synthesis, reused by run W |
-| Outline 1.3:1 at 53% | frozen at RTL freeze | die 2,309.76 x 1,776.60 um; 54.5% of the core filled by routed cells and macros | run W, `check_floorplan.py` |
-| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the routed database | run W |
-| Scan | eight chains, balanced within 2% | 8 chains of 882 to 883 flops, one through a lockup latch, no synchronizer first stage before the latch or at a chain's end; the shift simulation passes every chain on the routed netlist | run W |
-| Bit slices | no sliced register more than two rows from its site | 3,067 registers, largest distance 0.00 um | run W, last ECO |
+| Cells | about 32,000 (estimate) | 86,481 logic cells and 5,176 buffers and ties after synthesis (91,665 in all); `LANES` = 2 is the nearest | run V's synthesis, reused by run W and rebuilt the same by run X |
+| Outline 1.3:1 at 53% | frozen at RTL freeze | die 2,309.76 x 1,776.60 um; 54.5% of the core filled by routed cells and macros | run Y, `check_floorplan.py` |
+| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the routed database | run Y |
+| Scan | eight chains, balanced within 2% | 8 chains of 882 to 883 flops, one through a lockup latch, no synchronizer first stage before the latch or at a chain's end; the shift simulation passes every chain on the routed netlist | run Y |
+| Bit slices | no sliced register more than two rows from its site | 3,067 registers, largest distance 0.00 um | run Y, routed database |
 | Tie cells of SRAM pins | beside their pins | 1,648, the farthest 39.36 um from its pin (check fails beyond the halo and 20 um) | run W, placement |
-| Bench on RTL | all runs pass | 15 of 15 items | run W's release run |
-| Coverage | 90% lines and branches | the release run's coverage group passes (99.34% lines, 99.30% branches with `make mutants` on the same RTL) | run W |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 pass; control 13 of 20, the same seven survivors after three rounds of better tests (`runs/mutants.rst`); `make gates` catches one more outside the sign-off count | run W's release run |
-| No control output unknown after reset | four-state simulation | passes (`make xcheck`) | run W |
-| Structure, crossings, equivalence, gate-level bench, power grid, macros | pass | all pass | run W's release run |
-| Detailed route | no violation | none after the first pass, after its antenna round and after each repair; sign-off's routing check passes | run W |
-| Antennas | clean | clean | run W |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss (sign-off's electrical group, 19 of 19) | run W |
-| Static IR drop | 3% per rail | VSS 0.53% (6.35 mV), VDD 0.42% (5.07 mV) | run W |
-| LVS | clean | clean (the kit's SRAMs as black boxes) | run W |
-| DRC | clean | clean (the kit's SRAMs as black boxes; density and the kit's extra rules not run) | run W |
-| Power, typical, bench workload | reported | 89.52 mW | run W |
+| Bench on RTL | all runs pass | 15 of 15 items | run Y's release run |
+| Coverage | 90% lines and branches | the release run's coverage group passes (99.34% lines, 99.30% branches with `make mutants` on the same RTL) | run Y |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 pass; control 13 of 20, the same seven survivors after three rounds of better tests (`runs/mutants.rst`); `make gates` catches one more outside the sign-off count | run Y's release run |
+| No control output unknown after reset | four-state simulation | passes (`make xcheck`) | run Y |
+| Structure, crossings, equivalence, gate-level bench, power grid, macros | pass | all pass | run Y's release run |
+| Detailed route | no violation | none after each routing stage and antenna round; sign-off's routing check passes | run Y |
+| Antennas | clean | sign-off's antenna group passes. A stricter copy of the kit's antenna deck, which credits no diode that only a higher metal joins, flags six gates at cumulative ratios of 200.7 to 240.2 against 200 (five inside the survivor SRAMs' own layout, one standard cell beside input B), the same on runs W and Y | run Y |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss (sign-off's electrical group, 19 of 19, antenna diodes set aside in fanout) | run Y |
+| Static IR drop | 3% per rail | VSS 0.53% (6.35 mV), VDD 0.42% (5.07 mV) | run Y |
+| LVS | clean | clean (the kit's SRAMs as black boxes) | run Y |
+| DRC | clean | clean (the kit's SRAMs as black boxes; density and the kit's extra rules not run) | run Y |
+| Power, typical, bench workload | reported | 89.34 mW | run Y |
 
-Run W's stages ran in its `make signoff`, stopped once after the last repair and started again at
-f5b4ab6. The sign-off runs were started by hand in the same clone once the GDS stood, while that make
-built the views (their check passes) and ran the routed checks; the make's own sign-off run was
-stopped before it began, as the release run covers it (`runs/closure_W.rst`, with the worst
-endpoints). Run V's figures are in `runs/closure_V.rst`, release 1.1's (run T, 6cc3f72) in
-`runs/closure_T.rst` and `runs/paths_T.rst`, release 1.0's (run Q, bd8f1c7) in
-`runs/closure_Q.rst` and `runs/paths_Q.rst`; older figures name their own run and commit.
+Run W's stages ran in its `make signoff` at e5e98d6 and f5b4ab6 (`runs/closure_W.rst`). Run Y's
+build folder was a copy of run W's, and its `make signoff THREADS=12 SIGNOFF_FLAGS=--release` built
+the clock routing stage, the GDS, the views, the routed checks and the release run
+(`runs/closure_Y.rst`, with the worst endpoints and the run X comparison). Release 1.1's first
+declaration (run T, 6cc3f72) is in `runs/closure_T.rst` and `runs/paths_T.rst`, release 1.0's (run
+Q, bd8f1c7) in `runs/closure_Q.rst` and `runs/paths_Q.rst`; older figures name their own run and
+commit.
 
 ## Closed and open
 
@@ -79,14 +82,13 @@ exhaustive saturation check (`make unit-lane`), the four-state reset check, the 
 constraints for `func` and `shift`, the crossings listed for sign-off, the flow from synthesis to
 GDS on the frozen outline with its floorplan, scan, slice, tie-cell, power-grid and clock checks, a
 flow whose corners read as sign-off's do, and the hand-off views (`make views`,
-`doc/integration.rst`). Run W's views were built from its last ECO and their check passes
-(insertion delay of `core_clk` 2.591 to 3.058 ns at slow); the integration notes' other tables
-still give run T's figures. Closed in run W's release run: setup at slow and every other timing
-group, electrical, crossings, routing, DRC, LVS, antennas, clocks, IR drop, equivalence, the
-comparison with the RTL and the gate-level bench. Run W routes at 54.5% of the core with no
-overflow and no router violation. The endpoints that each timing exception reaches are listed in
-the integration notes and checked by `make signoff` (`flow/scripts/report_exceptions.tcl`, passing
-on run W).
+`doc/integration.rst`, whose tables give release 1.1's figures). Run Y's views check passes
+(insertion delay of `core_clk` 2.591 to 2.987 ns at slow). Closed in run Y's release run: setup at
+slow and every other timing group, electrical, crossings, routing, DRC, LVS, antennas, clocks, IR
+drop, equivalence, the comparison with the RTL and the gate-level bench. Run Y routes at 54.5% of
+the core with no overflow and no router violation, and no clock tree pin is over its slew limit.
+The endpoints that each timing exception reaches are listed in the integration notes and checked
+by `make signoff` (`flow/scripts/report_exceptions.tcl`, passing on run Y).
 
 ### RTL freeze and outline
 
@@ -115,18 +117,25 @@ RTL with run N's scripts), setup after the tree went from -0.60 ns (TNS -18.73 n
   CPU limit of 20 s that `patience` does not raise, and by hand at 900 to 1,800 s they decided none
   of the survivors (`runs/mutants.rst`). The bench is locked for the timing release. This is the one
   row of `signoff/pending`.
-- Clock tree: the project's clock report on run W gives a `core_clk` spread of 0.392 ns at slow
-  against the specification's 0.30 ns, which counts the later clock that the last repair gives 42
-  registers on purpose (0.154 ns on the tree stage's estimate before it), and two leaf-buffer inputs
-  of the ungated tree at 329.5 and 320.5 ps against 210 ps once routed (run V: 0.663 ns and 16 pins).
-  Sign-off's own clock check passes.
-- Setup at slow passes by 2 ps in run W: the margin rests on the useful skew of 42 registers and
+- Clock tree spread: the project's clock report on run Y gives a `core_clk` spread of 0.391 ns at
+  slow against the specification's 0.30 ns. The latest registers are the 42 that the last repair
+  delays on purpose (up to 3.207 ns). Without them run W's registers spread over 0.381 ns once
+  routed (2.816 to 3.197 ns), against 0.154 ns on the tree stage's estimate. Runs Q to Y brought it from
+  0.835 ns through 0.663 ns (run V) to 0.391 ns. Sign-off's own clock check passes. The tree's slew
+  misses of run W are closed by the clock routing stage (`runs/closure_Y.rst`).
+- Setup at slow passes by 2 ps in run Y: the margin rests on the useful skew of 42 registers and
   the last ECO's resizing, and the routed repair alone leaves lane 1's second stage at -0.232 ns.
+- Hold passes by 0.0288 ns (func, fast) in run Y, against 0.065 ns in run W: the clock routing
+  stage made the west branch of the ungated tree faster, and no hold repair followed it.
+- Antennas beyond sign-off: a stricter copy of the kit's antenna deck, which credits no diode that
+  only a higher metal joins, flags six gates at cumulative ratios of 200.7 to 240.2 against 200 on
+  runs W and Y alike, five of them inside the survivor SRAMs' own layout (`runs/closure_Y.rst`).
+  Sign-off's antenna group passes, and no net was changed for this deck.
 - Floorplan (design review cases F1 and F3): 173 nets cross input B and 340 the survivor column in
-  run W's placement (as in run V), and the farthest SRAM tie cell stands 39.36 um from its pin
-  against 40 um. Sharing a tie among neighbouring pins is the fix to try.
-- Releases 1.0 (bd8f1c7, run Q) and 1.1 (6cc3f72, run T) are declared and neither is signed off.
-  Run W is not declared a release: its `--release` verdict fails on the control mutants alone.
+  run W's placement (as in run V, and run Y shares it), and the farthest SRAM tie cell stands
+  39.36 um from its pin against 40 um. Sharing a tie among neighbouring pins is the fix to try.
+- Release 1.1 (4ad204e, run Y) and release 1.0 (bd8f1c7, run Q) are declared and neither is signed
+  off. Release 1.1's sign-off release run fails on the control mutants alone.
 - The architecture asks that every input be read. `ahb_hwdata[31:8]` and `ahb_htrans[0]` are not,
   because no register has a field above bit 7 and a zero-wait-state slave treats SEQ like NONSEQ;
   they are listed with that reason for the structure check.
@@ -146,10 +155,10 @@ It runs the model's tests, checks the generated cases and tables, the unit bench
 comparison and the saturation check among them), the four-state reset check, the clock gating rule,
 `signoff` on the lock, design and bench, mutants and coverage, the flow through chain stitching
 with the floorplan and scan checks, and `signoff --early` on the stitched database. The checks run
-side by side, each with its log in `build/checks/`. A trial on a clean clone of a597a41 with an
-empty HOME passed all twelve checks in 1,279 s (21 min 19 s) on an otherwise idle machine (e5e98d6:
-1,659 s while run W's last repair shared the machine at 12 threads); global placement, with its
-tie-cell check, is most of it.
+side by side, each with its log in `build/checks/`. A trial on a clean clone of 4ad204e (the commits
+after it change documents only) with an empty HOME passed all twelve checks in 1,254 s (20 min
+54 s), with one single-threaded KLayout job beside it; global placement, with its tie-cell check,
+is most of it.
 
 Other targets: `make place` (through detailed placement with reports, picture and checks),
 `make cts`, `make global-route`, `make route` (the router's first pass), `make eco` (timing,
