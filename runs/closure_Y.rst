@@ -81,6 +81,19 @@ otherwise. The stages up to the last ECO are run W's (``runs/closure_W.rst``).
        (``clock_slew_net_353930``, two diodes); worst tree pin 185.6 ps, SRAM clocks 2.930 to
        3.089 ns
 
+From the stage's log (``5_6_clock_route.log``)::
+
+    worst slack max 0.00
+    clock_route: 2103 tree nets
+    clock_route: clknet_3_2_0_core_clk_regs routed 1126 um, pins 636 um apart
+    clock_route: delaynet_22_core_clk routed 1918 um, pins 748 um apart
+    clock_route: 17 detoured tree nets
+        Completing 100% with 0 violations.
+    antenna round 1: 1 nets
+    [INFO GRT-0015] Inserted 2 diodes.
+    clock_route: clknet_3_2_0_core_clk_regs now 698 um
+    clock_route: delaynet_22_core_clk now 829 um
+
 The stage took 29 minutes at 12 threads, most of it in the detailed router's passes over the whole
 block, then 4 minutes for its extraction and mode reports. The finished database, the GDS and the
 views followed in 9 minutes, and the routed checks in 5.
