@@ -88,14 +88,15 @@ ci:
 
 # the routed layout and GDS, the project's own checks on them, then the whole sign-off run
 ROUTED_STAGE = $(basename $(notdir $(FINAL_INPUT)))
-.PHONY: signoff clock-report routed-checks
-clock-report: $(FINAL)
-	$(call run,$(ROUTED_STAGE)_clocks_slow,STAGE=$(ROUTED_STAGE) CORNER=slow SPEF=$(BUILD)/$(ROUTED_STAGE).spef $(OPENROAD) flow/scripts/report_clocks.tcl)
-	$(call run,$(ROUTED_STAGE)_clocks_typical,STAGE=$(ROUTED_STAGE) CORNER=typical SPEF=$(BUILD)/$(ROUTED_STAGE).spef $(OPENROAD) flow/scripts/report_clocks.tcl)
-	$(call run,$(ROUTED_STAGE)_clocks_fast,STAGE=$(ROUTED_STAGE) CORNER=fast SPEF=$(BUILD)/$(ROUTED_STAGE).spef $(OPENROAD) flow/scripts/report_clocks.tcl)
+# one target a corner, so that a miss at slow does not hide the other corners under make -k
+CLOCK_REPORTS := clock-report-slow clock-report-typical clock-report-fast
+.PHONY: signoff clock-report $(CLOCK_REPORTS) routed-checks
+clock-report: $(CLOCK_REPORTS)
+$(CLOCK_REPORTS): clock-report-%: $(FINAL)
+	$(call run,$(ROUTED_STAGE)_clocks_$*,STAGE=$(ROUTED_STAGE) CORNER=$* SPEF=$(BUILD)/$(ROUTED_STAGE).spef $(OPENROAD) flow/scripts/report_clocks.tcl)
 
 # each routed check is a target of its own, so that make -k runs every one and names each that fails
-ROUTED_CHECKS := routed-floorplan routed-slices routed-scan routed-shift routed-exceptions xcheck clock-report
+ROUTED_CHECKS := routed-floorplan routed-slices routed-scan routed-shift routed-exceptions xcheck $(CLOCK_REPORTS)
 .PHONY: $(ROUTED_CHECKS)
 routed-checks: $(ROUTED_CHECKS)
 routed-floorplan: $(GDS)

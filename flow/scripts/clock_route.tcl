@@ -91,6 +91,13 @@ set clock_detour_ratio 1.5
 set clock_detour_min_length 200
 set clock_detour_top_layer TopMetal1
 
+# long tree nets whose far loads slew near the limit go the same way. The slew limits at typical and
+# fast scale with the cells' own speed, and a wire's edge does not: run Y's clknet_3_3_0_core_clk_regs
+# (969 um on Metal4 and Metal5, two loads) slewed 186 ps at slow, under the 210 ps there, and 150.4
+# and 126.5 ps at typical and fast, over their 150 and 115 ps. Wire-dominated edges at fast ran at 0.68
+# of slow, so 140 ps at slow leaves about 17% below the fast limit
+set clock_long_slew_ps 140
+
 set tree [clock_tree_nets]
 puts "clock_route: [dict size $tree] tree nets"
 set touched [dict create]
@@ -100,13 +107,20 @@ dict for {name net} $tree {
     continue
   }
   set length [wire_length $wire]
+  if {$length <= $clock_detour_min_length} {
+    continue
+  }
   set spread [pin_spread $net]
-  if {$length > $clock_detour_min_length && $length > $clock_detour_ratio * $spread} {
-    puts [format "clock_route: %s routed %.0f um, pins %.0f um apart" $name $length $spread]
+  set slews [lmap pin [get_pins -of_objects [sta::find_net $name] -filter "direction == input"] {
+    get_property $pin slew_max
+  }]
+  set slew [expr {1000.0 * [tcl::mathfunc::max 0 {*}$slews]}]
+  if {$length > $clock_detour_ratio * $spread || $slew > $clock_long_slew_ps} {
+    puts [format "clock_route: %s routed %.0f um, pins %.0f um apart, slew %.0f ps" $name $length $spread $slew]
     dict set touched $name $net
   }
 }
-puts "clock_route: [dict size $touched] detoured tree nets"
+puts "clock_route: [dict size $touched] detoured or slow tree nets"
 
 # the global router lays only nets without wires, so the rest keep their routes
 dict for {name net} $touched {
