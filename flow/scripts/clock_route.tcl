@@ -85,11 +85,13 @@ proc pin_spread {net} {
 
 # tree nets that detour: Metal4 is blocked over the SRAMs, so a tree net that must cross one
 # vertically goes round it. Run W's net to the survivor SRAMs' leaf buffers ran 1,918 um for pins
-# 748 um apart and slewed 330 ps at slow. Those wires go, and the nets are routed again with
-# TopMetal1, which crosses the SRAMs vertically, open to the clock
+# 748 um apart and slewed 330 ps at slow. Those wires go, and the nets are routed again on Metal5
+# and TopMetal1, which cross the SRAMs both ways. With Metal4 left open as well (run Z), the router
+# still took it for some vertical runs, and clock_slew_net_353891 came out at 1,119 um for pins
+# 780 um apart
 set clock_detour_ratio 1.5
 set clock_detour_min_length 200
-set clock_detour_top_layer TopMetal1
+set clock_detour_layers Metal5-TopMetal1
 
 # long tree nets whose far loads slew near the limit go the same way. The slew limits at typical and
 # fast scale with the cells' own speed, and a wire's edge does not: run Y's clknet_3_3_0_core_clk_regs
@@ -126,7 +128,7 @@ puts "clock_route: [dict size $touched] detoured or slow tree nets"
 dict for {name net} $touched {
   odb::dbWire_destroy [$net getWire]
 }
-set_routing_layers -signal $min_routing_layer-$route_top_layer -clock $clock_min_layer-$clock_detour_top_layer
+set_routing_layers -signal $min_routing_layer-$route_top_layer -clock $clock_detour_layers
 global_route -congestion_report_file $build/reports/5_6_clock_route_congestion.rpt -allow_congestion
 route_details 5_6_clock_route
 report_design_area
