@@ -100,6 +100,87 @@ set clock_detour_layers Metal5-TopMetal1
 # of slow, so 140 ps at slow leaves about 17% below the fast limit
 set clock_long_slew_ps 140
 
+# the tree stage's slew repair gives a slow net's loads a buffer of their own, placed among most of
+# them, and may hang a far load on it too. Run Z2's clock_slew_net_353891 ran from its driver at
+# (274, 798) um among four balance buffers to clock_slew_1853950 at (463, 461) um, 526 um away and
+# 334 um from the driver's own driver, and that load slewed 121 ps at fast against 115 ps. Such a
+# load moves onto the driver's input net, where that net has room under the fanout limit
+set clock_rehang_gain 100
+
+proc pin_distance {from to} {
+  set a [$from getBBox]
+  set b [$to getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {(abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])) / double($dbu)}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc connected_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+# the input net of a slow net's buffer, and the loads moved onto it
+proc rehang_far_loads {net gain limit} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return {}
+  }
+  set inputs [connected_inputs [$driver getInst]]
+  if {[llength $inputs] != 1} {
+    return {}
+  }
+  set parent [[lindex $inputs 0] getNet]
+  set source [net_driver $parent]
+  if {$source eq ""} {
+    return {}
+  }
+  set count [llength [net_loads $parent]]
+  set moved {}
+  foreach iterm [net_loads $net] {
+    if {$count >= $limit} {
+      break
+    }
+    set here [pin_distance $driver $iterm]
+    set there [pin_distance $source $iterm]
+    if {$there + $gain < $here} {
+      puts [format "clock_route: %s moves from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] \
+        [$net getName] $here [$parent getName] $there]
+      $iterm disconnect
+      $iterm connect $parent
+      incr count
+      lappend moved $iterm
+    }
+  }
+  if {[llength $moved] == 0} {
+    return {}
+  }
+  return $parent
+}
+
 set tree [clock_tree_nets]
 puts "clock_route: [dict size $tree] tree nets"
 set touched [dict create]
@@ -121,8 +202,14 @@ dict for {name net} $tree {
     puts [format "clock_route: %s routed %.0f um, pins %.0f um apart, slew %.0f ps" $name $length $spread $slew]
     dict set touched $name $net
   }
+  if {$slew > $clock_long_slew_ps} {
+    set parent [rehang_far_loads $net $clock_rehang_gain $clock_fanout_limit]
+    if {$parent ne ""} {
+      dict set touched [$parent getName] $parent
+    }
+  }
 }
-puts "clock_route: [dict size $touched] detoured or slow tree nets"
+puts "clock_route: [dict size $touched] detoured, slow or changed tree nets"
 
 # the global router lays only nets without wires, so the rest keep their routes
 dict for {name net} $touched {
