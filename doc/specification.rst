@@ -841,10 +841,12 @@ are built as follows.
        new net, and only the resized cells' nets routed again
    * - Clock routing
      - After the last ECO, every tree net whose route is longer than 200 µm and either 1.5 times the
-       half perimeter of its pins or slewing over 140 ps at slow at a load is routed again with
-       TopMetal1 open to it. The SRAMs block Metal4, so a tree net that must cross one vertically
-       goes round it on Metal4 and Metal5, and a long net on Metal4 and Metal5 slews near the
-       typical and fast limits, which scale with the cells' speed and not with the wire's
+       half perimeter of its pins or slewing over 140 ps at slow at a load is routed again on Metal5
+       and TopMetal1, which cross the SRAMs both ways. The SRAMs block Metal4, so a tree net that
+       must cross one vertically goes round it on Metal4 and Metal5, and a long net on Metal4 and
+       Metal5 slews near the typical and fast limits, which scale with the cells' speed and not with
+       the wire's. On a net chosen for its slew, a load that stands over 100 µm nearer the driver's
+       own driver moves onto the driver's input net, within the fanout limit
 
 The tree builder places each clock gate at its sinks, but it balances the gated trees against the
 ungated one by whole levels, and the register arrivals of run Q's tree spread over 0.64 ns at slow
