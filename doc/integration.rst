@@ -6,14 +6,16 @@ Silverbell-EQ is a flat hard block on IHP SG13G2 with its sample stream on the w
 decisions on the east edge and its configuration, clocks, resets and scan on the south edge. It runs
 on two asynchronous clocks, is powered through TopMetal1 straps that are also its supply pins, and
 leaves a 180 µm square at its north-east corner to the chip's process monitor and thermal sensor.
-The outline was frozen at 2,309.76 x 1,776.60 µm at RTL freeze. The figures below are those of run Y
-(``runs/closure_Y.rst``), release 1.1 at commit 4ad204e, whose routed result its own sign-off release
-run judged. Figures that run Y did not produce name their own run. Release 1.1 was first declared
-on run T at 6cc3f72, and release 1.0 is run Q at bd8f1c7. The block is not signed off (README).
+The outline was frozen at 2,309.76 x 1,776.60 µm at RTL freeze. The figures below are those of run Z3
+(``runs/closure_Z.rst``), release 1.1 at commit 89d1648, whose routed result its own sign-off release
+run judged. Figures that run Z3 did not produce name their own run. Release 1.1 was declared before
+on run T at 6cc3f72 and on run Y at 4ad204e, and release 1.0 is run Q at bd8f1c7. The block is not
+signed off (README).
 
-Run Y's clock trees were built with the wire values extracted from a routed tree, and its
+Run Z3's clock trees were built with the wire values extracted from a routed tree, and its
 ``core_clk`` insertion delay at slow is about 0.7 ns longer than run T's. A top level that was
-balanced against run T's views must take its latencies again from run Y's.
+balanced against run T's views must take its latencies again from run Z3's. Against run Y's views,
+the earliest ``core_clk`` path is 0.010 ns shorter at slow and the latest 0.021 ns shorter at fast.
 
 
 Clocks
@@ -44,7 +46,7 @@ insertion delay from the clock pin to the registers and SRAM clock pins is given
 models as a minimum and a maximum clock tree path. The sign-off run measures the mean arrival at the
 registers, which is also the reference of the port budgets below.
 
-.. list-table:: Clock insertion delay, run Y
+.. list-table:: Clock insertion delay, run Z3
    :header-rows: 1
 
    * - Clock
@@ -53,16 +55,16 @@ registers, which is also the reference of the port budgets below.
      - Sign-off, mean arrival at the registers (ns)
    * - ``core_clk``
      - slow
-     - 2.591 to 2.987
-     - 2.778
+     - 2.581 to 2.987
+     - 2.775
    * - ``core_clk``
      - typical
-     - 1.664 to 1.947
-     - 1.772
+     - 1.660 to 1.932
+     - 1.770
    * - ``core_clk``
      - fast
-     - 1.141 to 1.345
-     - 1.212
+     - 1.141 to 1.324
+     - 1.210
    * - ``fabric_clk``
      - slow
      - 0.582 to 0.672
@@ -189,16 +191,16 @@ Timing exceptions
 
 Every asynchronous path of the block keeps a bound. Each mode bounds such a path with
 ``set_max_delay -ignore_clock_latency`` and removes its hold requirement with ``set_false_path
--hold``, and it holds ``scan_mode`` and ``scan_en`` by case analysis. Neither mode has a clock group,
-a multicycle path or a false path for setup. The table gives the timing endpoints that each
-exception reaches on run Y's routed database (release 1.1 at 4ad204e). A bound and the hold false
-path beside it name the same objects and reach the same endpoints, so they share a row. The
-endpoint kinds are register data pins (``D``), scan pins (``SCD`` and ``SCE``, the test enables of
-the clock gates among them), reset pins with recovery and removal checks, output ports, and the
-inputs of antenna diodes and of cells that a constant blocks, at which a bounded path ends with no
-check. No exception reaches an SRAM pin or a clock gate's enable.
+-hold``, and it holds ``scan_mode`` and ``scan_en`` by case analysis. Neither mode has a clock
+group, a multicycle path or a false path for setup. The table gives the timing endpoints that each
+exception reaches on run Z3's routed database (release 1.1 at 89d1648), the same as on run Y's. A
+bound and the hold false path beside it name the same objects and reach the same endpoints, so they
+share a row. The endpoint kinds are register data pins (``D``), scan pins (``SCD`` and ``SCE``, the
+test enables of the clock gates among them), reset pins with recovery and removal checks, output
+ports, and the inputs of antenna diodes and of cells that a constant blocks, at which a bounded path
+ends with no check. No exception reaches an SRAM pin or a clock gate's enable.
 
-.. list-table:: Timing exceptions and the endpoints they reach, run Y
+.. list-table:: Timing exceptions and the endpoints they reach, run Z3
    :header-rows: 1
    :widths: 7 21 26 18 28
 
@@ -286,7 +288,7 @@ check. No exception reaches an SRAM pin or a clock gate's enable.
      - Not judged
      - The chains are selected and the clock gates are open.
 
-In func each crossing bound also reaches one scan pin. In run Y chain 7 starts at ``SCD`` of
+In func each crossing bound also reaches one scan pin. In run Z3 chain 7 starts at ``SCD`` of
 ``u_ahb_config.error_first`` in the fabric domain, and func gives every scan input a delay against
 ``core_clk``, so the path from ``scan_in[7]`` counts as a crossing into ``fabric_clk``. The bound
 from the scan inputs covers the same path. Chain 7 enters the core domain through
@@ -331,7 +333,7 @@ and on Metal2 on the south edge. The block's tracks on Metal1 to Metal5 run ever
 every 0.42 µm in y from its origin, and its pin centres lie on them. Placed at an origin on a
 multiple of 0.48 µm in x and 0.42 µm in y, the block puts its pins on a top level with the same
 tracks. The north edge has no pin. The tables below are generated from run V's abstract, and run
-Y's views check found them equal to run Y's abstract.
+Z3's views check found them equal to run Z3's abstract.
 
 .. include:: generated/pins.rst
 
@@ -382,8 +384,8 @@ more than 50 µm must be at least 5 µm apart (the kit's TM2.bR), in power strap
 block checks nothing on TopMetal2, because it has nothing there.
 
 The static drop limit is 3% of the supply on each rail, and the block's drop and the top level's
-drop to the block's pins add. From ideal supplies on its TopMetal1 pins, run Y's sign-off found
-0.42% (5.07 mV) on ``VDD`` and 0.53% (6.35 mV) on ``VSS`` at the workload's power of 89.34 mW at
+drop to the block's pins add. From ideal supplies on its TopMetal1 pins, run Z3's sign-off found
+0.42% (5.07 mV) on ``VDD`` and 0.53% (6.35 mV) on ``VSS`` at the workload's power of 89.32 mW at
 the typical corner. These figures rest on typical power alone and are estimates. They leave the top
 level 2.58% (30.9 mV) on ``VDD`` and 2.47% (29.7 mV) on ``VSS`` at the block's pins.
 
@@ -422,7 +424,7 @@ Scan
    * - ``scan_out[7:0]``
      - Chain outputs
 
-.. list-table:: Scan chains, run Y
+.. list-table:: Scan chains, run Z3
    :header-rows: 1
 
    * - Chain
@@ -495,8 +497,9 @@ such as::
 and writes every register's distance to ``reports/STAGE_slices.txt``. It fails, with a line for each
 of up to 20 faults, when a sliced register lies more than two rows (7.56 µm) from its site, is not
 placed, or is missing, which means that placement or an ECO moved, removed or renamed a register that
-the timing of the lanes and the SRAM read paths depends on. The check passes on run Y's
-routed repair, last ECO and clock routing stage, with all 3,067 registers at their sites. The last
+the timing of the lanes and the SRAM read paths depends on. The check passes on run W's
+routed repair and last ECO and on run Z3's clock routing stage, with all 3,067 registers at their
+sites. The last
 repair between them was not checked on its own database.
 
 
@@ -555,23 +558,23 @@ the models as pins without arcs.
      - Run
      - Not run
    * - Abstract
-     - The views check on run Y: outline, every port as a pin on its edge and layer, ``VDD`` and
+     - The views check on run Z3: outline, every port as a pin on its edge and layer, ``VDD`` and
        ``VSS`` on TopMetal1 alone, antenna figures, obstructions covering every layer from Metal1 to
        TopMetal1 but the keep-out and the pins' clearance, nothing above, the overlap outline, and the
        pin table above against the abstract. A trial top level in OpenROAD with a 120 µm macro in the
-       keep-out: check_placement is clean, a TopMetal2 grid joins all 19 straps (274 vias in run Y),
+       keep-out: check_placement is clean, a TopMetal2 grid joins all 19 straps (274 vias in run Z3),
        and 8 routes to pins on the west, south and east edges and to the macro end with no violation.
      - Any other vendor's reader. A standard cell in the keep-out fails OpenROAD's placement check,
        as described above.
    * - Models
-     - The views check on run Y: every port with its direction, pin capacitance, arcs against the
+     - The views check on run Z3: every port with its direction, pin capacitance, arcs against the
        port's clock, both clocks' insertion delay, fast below slow (at 59 outputs). Once, on run M's
        models, against the timer on the block at the slow corner: ``s_axis_tvalid`` setup 0.998 ns
        and hold 1.547 ns agreed to the picosecond, and ``m_axis_tvalid`` clock-to-output was 5.020 ns
        in the model and 5.030 ns in the timer; that comparison was not repeated on later runs.
      - No arc-by-arc comparison with flat timing, and no power or noise figures.
    * - Constraints
-     - The views check on run Y: every budget, driver, load, period and uncertainty compared with the
+     - The views check on run Z3: every budget, driver, load, period and uncertainty compared with the
        locked limits (165 port budgets in func, 16 in shift), every budget against a reference
        register, the models' constraints equal to func less the clock drivers and derates, and a plain
        OpenSTA session that reads each file with nothing sourced and finds check_setup clean.
@@ -585,9 +588,9 @@ the models as pins without arcs.
        was compared once with the sign-off's typical extraction and differed only in its date.
      - No extraction with the kit's own corner rules.
    * - Layout
-     - Run Y's sign-off release run: routing and antennas pass, and DRC passes on the KLayout deck
+     - Run Z3's sign-off release run: routing and antennas pass, and DRC passes on the KLayout deck
        that sign-off runs, with the SRAMs as black boxes, so these results rest on the kit's SRAM
-       abstracts. LVS passes on run Y with the SRAMs as black boxes.
+       abstracts. LVS passes on run Z3 with the SRAMs as black boxes.
      - Density and the kit's extra rules.
 
 Every check of ``make views`` fails its run when a view is wrong, and each was seen to fail on a

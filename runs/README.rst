@@ -625,7 +625,7 @@ tree with placement parasitics, and H has global-route parasitics.
      - closure_Y
    * - Y
      - run W through its last ECO; clock routing and after at 88fc9dc, routed checks and sign-off at 4ad204e
-     - clock routing, extracted; views, routed checks, sign-off release run (release 1.1)
+     - clock routing, extracted; views, routed checks, sign-off release run (release 1.1 until run Z3)
      - 0.002 (sign-off: 0.00216)
      - 0
      - 0.029 (sign-off: 0.0288, func, fast)
@@ -633,6 +633,36 @@ tree with placement parasitics, and H has global-route parasitics.
      - sign-off routing passes
      - 1,489,218
      - closure_Y
+   * - Z
+     - run Y's build folder; clock routing and after at b820dba (slow nets routed again too)
+     - clock routing, extracted; views and routed checks; stopped as the release run began
+     - 0.007
+     - 0
+     - 0.031 (fast)
+     - none
+     - 0 router violations
+     - not recorded
+     - closure_Z
+   * - Z2
+     - run Z's build folder; clock routing and after at 3018d5f (Metal5 and TopMetal1 alone)
+     - clock routing, extracted; stopped while the views were written
+     - 0.007
+     - 0
+     - 0.027 (fast)
+     - none
+     - 0 router violations
+     - not recorded
+     - closure_Z
+   * - Z3
+     - run Z2's build folder; clock routing and after at 89d1648 (far loads move up a level)
+     - clock routing, extracted; views, routed checks, sign-off release run (release 1.1)
+     - 0.006 (sign-off: 0.005737)
+     - 0
+     - 0.036 (sign-off: 0.0362, func, fast)
+     - none
+     - sign-off routing passes
+     - 1,489,218
+     - closure_Z
 
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
 design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).

@@ -139,7 +139,8 @@ registers that the last repair delays on purpose, all but one in lane 1's second
 3.21 ns, the latest at 3.207 ns); without them the registers of run W spread from 2.816 to 3.197 ns, the latest
 on the west branch that the stage has since shortened. The earliest registers, at 2.815 ns, hang on
 the trellis tree. Sign-off's clock check passes. The report stops at the slow corner, so the typical
-and fast rows were not produced.
+and fast rows were not produced. Run by hand on this database afterwards (``runs/closure_Z.rst``), they
+fail on the spread and on one tree pin's slew, 150.4 ps at typical and 126.5 ps at fast.
 
 Sign-off
 --------
