@@ -12,12 +12,20 @@ Run Y at typical and fast
 
 The clock report was one make target for all three corners, and make stopped it at the slow
 corner's spread miss, so run Y's typical and fast rows had never been produced. The report was run
-on run Y's database and extraction at both corners by hand, with the script of 4ad204e::
+on run Y's database and extraction at both corners by hand, with the script of 4ad204e. At
+typical::
 
-    typical  core_clk registers 1.796 to 2.048 ns   FAIL spread 0.251 ns, target 0.190 ns
-             FAIL core_clk: 150.4 ps at clock_slew_053932/A   (limit 150 ps)
-    fast     core_clk registers 1.223 to 1.403 ns   FAIL spread 0.180 ns, target 0.130 ns
-             FAIL core_clk: 126.5 ps at clock_slew_053932/A   (limit 115 ps)
+    core_clk    registers    6972     1.796     1.861     2.048     0.251
+    core_clk        11743       2698         150.4       150  clock_slew_053932/A
+    FAIL core_clk: 1 tree pins over 150 ps
+    FAIL core_clk: 150.4 ps at clock_slew_053932/A
+    FAIL core_clk registers spread over 0.251 ns, target 0.190 ns
+
+and at fast::
+
+    FAIL core_clk: 1 tree pins over 115 ps
+    FAIL core_clk: 126.5 ps at clock_slew_053932/A
+    FAIL core_clk registers spread over 0.180 ns, target 0.130 ns
 
 So run Y also missed the tree's slew limit at typical and fast, at one pin, and the README's line
 that no tree pin was over its limit held at slow only. The pin is the far load of
@@ -52,8 +60,21 @@ Y's 17 and eight long nets of 796 to 1,275 µm with loads at 145 to 186 ps. ``cl
 came out at 776 µm (969 µm before) and no longer the worst, but ``clock_slew_net_353891``, which
 the rule also chose (179 ps at slow), came out at 1,119 µm, against 896 µm in run Y, and its far
 load ``clock_slew_1853950/A`` slewed 183.8, 143.8 and 119.1 ps at slow, typical and fast. The fast
-limit is 115 ps. Setup at slow was 0.007 ns and hold 0.031 ns (func, fast). The spread was 0.390,
-0.245 and 0.173 ns. The run was stopped when the release run began.
+limit is 115 ps. From the stage's log, its mode report and the clock report at fast::
+
+    clock_route: clknet_3_3_0_core_clk_regs routed 969 um, pins 701 um apart, slew 186 ps
+    clock_route: clock_slew_net_353891 routed 1260 um, pins 780 um apart, slew 179 ps
+    clock_route: 25 detoured or slow tree nets
+    antenna round 1: 1 nets
+    [INFO GRT-0015] Inserted 2 diodes.
+    clock_route: clknet_3_3_0_core_clk_regs now 776 um
+    clock_route: clock_slew_net_353891 now 1119 um
+    func fast: setup 2.271 ns, hold 0.031 ns
+    core_clk        11743       2698         119.1       115  clock_slew_1853950/A
+    FAIL core_clk: 119.1 ps at clock_slew_1853950/A
+
+Setup at slow was 0.007 ns and hold 0.031 ns (func, fast). The spread was 0.390, 0.245 and
+0.173 ns. The run was stopped when the release run began.
 
 Run Z2: Metal5 and TopMetal1 alone
 ----------------------------------
@@ -62,8 +83,14 @@ Run Z had left Metal4 open to the nets routed again, and the router ran some ver
 Run Z2 (3018d5f) gives those nets Metal5 and TopMetal1 alone, which cross the SRAMs both ways. The
 router ended with no violation, and the antenna round found no net. ``clock_slew_net_353891`` was
 again 1,119 µm and its far load slewed 121 ps at fast (the stage's extraction, read by hand), so
-the layers were not the cause. Setup 0.007 ns, hold 0.027 ns (func, fast). The run was stopped
-while the views were written.
+the layers were not the cause::
+
+    antenna round 1: 0 nets
+    clock_route: clock_slew_net_353891 now 1119 um
+    func slow: setup 0.007 ns, hold 0.178 ns
+    func fast: setup 2.271 ns, hold 0.027 ns
+
+The run was stopped while the views were written.
 
 The net's pins explain it. Its driver, ``clock_slew_353896``, stands at (274, 798) µm among four
 balance buffers 80 to 200 µm away, and the fifth load, ``clock_slew_1853950``, stands at (463, 461)
@@ -218,7 +245,8 @@ the release run, 41 minutes on one thread. It reports the same 38 pieces at the 
 runs W and Y, six gates at cumulative ratios of 200.7 to 240.2 against 200, five of them inside the
 survivor SRAMs' own layout. Sign-off's antenna group passes.
 
-Not checked in run Z3: the kit's extra DRC rules and density, the inside of the SRAMs in LVS and
+The build folders of runs Z and Z2 were deleted once run Z3 was recorded, so the lines above are
+all that is kept of them. Not checked in run Z3: the kit's extra DRC rules and density, the inside of the SRAMs in LVS and
 DRC, and the clock report's figures on a full rebuild from a clean checkout at 89d1648. Runs Z and
 Z2 ran no sign-off, and run Z2 no clock report of its own (its figures are the stage's reports and
 one slew reading at fast by hand).

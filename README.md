@@ -46,12 +46,12 @@ on placement and global-route parasitics are estimates.
 | Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | run Z3's release run |
 | Cycles per trellis step, `LANES` = 2 | at most 16 | 16 (`FIGURE symbol_cycles`) | same |
 | Estimator latency | within 650 cycles | 396 cycles (unit bench) | e33e02a |
-| Cells | about 32,000 (estimate) | 86,481 logic cells and 5,176 buffers and ties after synthesis (91,665 in all); `LANES` = 2 is the nearest | run V's synthesis, reused by run W and rebuilt the same by run X |
+| Cells | about 32,000 (estimate) | 86,481 logic cells and 5,176 buffers and ties after synthesis (91,665 in all); `LANES` = 2 is the nearest | run V's synthesis (468c3dd), reused by run W and rebuilt the same by run X (8f8960b) |
 | Outline 1.3:1 at 53% | frozen at RTL freeze | die 2,309.76 x 1,776.60 um; 54.5% of the core filled by routed cells and macros | run Z3, `check_floorplan.py` |
 | Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the routed database | run Z3 |
 | Scan | eight chains, balanced within 2% | 8 chains of 882 to 883 flops, one through a lockup latch, no synchronizer first stage before the latch or at a chain's end; the shift simulation passes every chain on the routed netlist | run Z3 |
 | Bit slices | no sliced register more than two rows from its site | 3,067 registers, largest distance 0.00 um | run Z3, routed database |
-| Tie cells of SRAM pins | beside their pins | 1,648, the farthest 39.36 um from its pin (check fails beyond the halo and 20 um) | run W, placement |
+| Tie cells of SRAM pins | beside their pins | 1,648, the farthest 39.36 um from its pin (check fails beyond the halo and 20 um) | run W, placement (e5e98d6) |
 | Bench on RTL | all runs pass | 15 of 15 items | run Z3's release run |
 | Coverage | 90% lines and branches | the release run's coverage group passes (99.34% lines, 99.30% branches with `make mutants` on the same RTL) | run Z3 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 pass; control 13 of 20, the same seven survivors after three rounds of better tests (`runs/mutants.rst`); `make gates` catches one more outside the sign-off count | run Z3's release run |
