@@ -46,11 +46,14 @@ top-level testbench.
        deliver a mix of old and new bits, and a write during traffic can give one burst two sets of
        settings.
      - high
-     - Settings are captured on each burst's first beat and follow it. The core reloads after its
-       reset and keeps ``s_axis_tready`` low until loaded, the fabric resends after its reset, and
-       no transfer delivers a mix.
+     - Settings are captured on each burst's first beat and follow it. After its reset the core
+       acknowledges without loading any settings request raised before its release, loads only a
+       word that the fabric took from its registers after the release, and keeps
+       ``s_axis_tready`` low until it has it. The fabric resends after its reset, and no transfer
+       delivers a mix.
      - ``+test=resets`` (each reset at every cycle of a transfer). Bench run with a settings write
-       in mid-traffic.
+       in mid-traffic. Configuration unit bench, ``core_reset_write_test``: writes during a core
+       reset and writes racing its assertion, checking the first word loaded after the release.
    * - R5
      - A noiseless, all-zero or identical-branch burst gives a singular covariance, and the
        reciprocal square root is undefined.

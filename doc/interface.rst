@@ -367,7 +367,11 @@ trellis and the one in the traceback. A packet in progress ends with ``m_axis_tv
 no TLAST word. The counters and the burst numbering restart at 0.
 
 After the pin rises the core leaves reset by the fourth edge, requests the settings from the fabric
-and keeps ``s_axis_tready`` low until it holds them. The AHB side keeps working during a core reset
+and keeps ``s_axis_tready`` low until it holds them. It loads only a word that the fabric takes from
+its registers after the core has left reset, so the word holds every write whose data phase ended
+before the pin rose. If the registers hold ENABLE = 1, ``s_axis_tready`` rises within 17
+``core_clk`` cycles plus 8 ``fabric_clk`` cycles of the pin rising (247.5 ns at the nominal clocks),
+later only if the fabric is in reset. The AHB side keeps working during a core reset
 and its registers keep their values. CORE_LOADED and the counters read their old values until the
 first snapshot after the reset arrives.
 

@@ -703,7 +703,10 @@ flop in the core is cleared asynchronously by ``reset_n``, and the port flops ne
 the core in reset for at least seven edges, whichever edges sample the pin. Units behind a clock
 gate see no edges during reset because the scheduler's enables are cleared, so none of their flops
 may rely on a synchronous clear. After the release the core requests a full settings reload and
-keeps ``s_axis_tready`` low until it holds a complete word.
+keeps ``s_axis_tready`` low until it holds a complete word that the fabric took from its registers
+after the release. The core side of ``settings_link`` acknowledges without loading any request
+raised before the release: it loads only once its request synchronizer has flushed and has seen the
+request low, and the fabric, which sees ``settings_loaded`` still low, sends again.
 
 Fabric reset
 ------------

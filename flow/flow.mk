@@ -149,6 +149,13 @@ $(ROUTE): $(STAMPS)/route.sha
 	$(call run,5_2_route,$(OPENROAD) flow/scripts/detail_route.tcl)
 	@grep -E "^antenna round|Total number of violations" $(LOGS)/5_2_route.log | tail -4
 
+# the slice check on an ECO stage's own database; the stage fails with it
+# $(call slice_check,STAGE)
+define slice_check
+	$(call run,$(1)_check_slices,STAGE=$(1) $(OPENROAD) flow/scripts/check_slices.tcl)
+	@tail -n 2 $(LOGS)/$(1)_check_slices.log
+endef
+
 # a routed stage's extraction and its timing in both modes on it
 # $(call routed_reports,STAGE)
 define routed_reports
@@ -174,6 +181,7 @@ $(eval $(call stamp,eco,$(ECO_INPUT) $(ECO_SPEF) $(FINISH_COMMON) $(SHIFT_SDC) f
 $(ECO): $(STAMPS)/eco.sha
 	$(call run,5_3_eco,$(OPENROAD) flow/scripts/eco.tcl)
 	@grep -E "^eco:|^antenna round|^worst slack|^tns|^Design area" $(LOGS)/5_3_eco.log | tail -8
+	$(call slice_check,5_3_eco)
 	$(call routed_reports,5_3_eco)
 
 # the electrical repair comes last, on the routed repair's extraction
@@ -184,9 +192,9 @@ $(eval $(call stamp,electrical,$(ECO) $(FINISH_COMMON) $(SHIFT_SDC) flow/eco_set
 $(ELECTRICAL): $(STAMPS)/electrical.sha
 	$(call run,5_4_electrical,$(OPENROAD) flow/scripts/electrical.tcl)
 	@grep -E "^electrical:|^antenna round" $(LOGS)/5_4_electrical.log
+	$(call slice_check,5_4_electrical)
 	$(call routed_reports,5_4_electrical)
 	@grep -c VIOLATED $(BUILD)/reports/5_4_electrical_*_electrical.rpt || true
-	$(MAKE) --no-print-directory check-slices STAGE=5_3_eco
 
 # the last ECO resizes the cells that still slew on failing paths, on the last repair's extraction
 $(BUILD)/5_4_electrical.spef: $(ELECTRICAL)
@@ -199,6 +207,7 @@ $(eval $(call stamp,upsize,$(ELECTRICAL) $(BUILD)/5_4_electrical.spef $(FINISH_C
 $(UPSIZE): $(STAMPS)/upsize.sha
 	$(call run,5_5_upsize,$(OPENROAD) flow/scripts/upsize.tcl)
 	@grep -E "^upsize|^antenna round" $(LOGS)/5_5_upsize.log
+	$(call slice_check,5_5_upsize)
 	$(call routed_reports,5_5_upsize)
 	@grep -c VIOLATED $(BUILD)/reports/5_5_upsize_*_electrical.rpt || true
 
@@ -213,6 +222,7 @@ $(eval $(call stamp,clock_route,$(UPSIZE) $(BUILD)/5_5_upsize.spef $(FINISH_COMM
 $(CLOCK_ROUTE): $(STAMPS)/clock_route.sha
 	$(call run,5_6_clock_route,$(OPENROAD) flow/scripts/clock_route.tcl)
 	@grep -E "^clock_route|^antenna round" $(LOGS)/5_6_clock_route.log
+	$(call slice_check,5_6_clock_route)
 	$(call routed_reports,5_6_clock_route)
 	@grep -c VIOLATED $(BUILD)/reports/5_6_clock_route_*_electrical.rpt || true
 

@@ -6,6 +6,7 @@ module handshake_receiver #(
   input  logic             reset_n,
   input  logic             request,
   input  logic [WIDTH-1:0] held_word,
+  input  logic             load_enable,
   output logic             taken,
   output logic             acknowledge,
   output logic [WIDTH-1:0] word
@@ -30,11 +31,12 @@ module handshake_receiver #(
     end
   end
 
-  // capture on the rising request
+  // Capture on the rising request. A request taken while load_enable is low is
+  // acknowledged without loading its word.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       word <= RESET_WORD;
-    end else if (taken) begin
+    end else if (taken && load_enable) begin
       word <= held_word;
     end
   end

@@ -12,7 +12,8 @@ module reset_sync (
   logic release_stage;
 
   // None of these flops has an asynchronous clear, so both edges of the pin are
-  // synchronized and the port flops see their clear one cycle before the rest of the core.
+  // synchronized. port_clear comes from the third flop and reset_n from the fourth,
+  // so the port flops take their clear through D at the edge at which reset_n falls.
   always_ff @(posedge clk) begin
     first_stage <= raw_reset_n;
     second_stage <= first_stage;

@@ -27,6 +27,9 @@ module settings_link (
   logic        taken;
   logic [10:0] held_word;
   logic [10:0] core_word;
+  logic        flushed_1;
+  logic        flushed_2;
+  logic        armed;
 
   // fabric side
   sync_2ff u_loaded_sync (
@@ -73,15 +76,36 @@ module settings_link (
     .reset_n     (core_reset_n),
     .request     (request),
     .held_word   (held_word),
+    .load_enable (armed),
     .taken       (taken),
     .acknowledge (acknowledge),
     .word        (core_word)
   );
 
+  // After a core reset the core loads only a word that the fabric captured after
+  // the release. A request seen while the synchronizer is still flushing, or
+  // before the request has been seen low once after that, was raised before the
+  // release: it is acknowledged without loading. settings_loaded stays low, so
+  // the fabric sends again with its registers' current values. A fabric reset
+  // leaves armed set.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      flushed_1 <= 1'b0;
+      flushed_2 <= 1'b0;
+      armed <= 1'b0;
+    end else begin
+      flushed_1 <= 1'b1;
+      flushed_2 <= flushed_1;
+      if (flushed_2 && !acknowledge && !taken) begin
+        armed <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       settings_loaded <= 1'b0;
-    end else if (taken) begin
+    end else if (taken && armed) begin
       settings_loaded <= 1'b1;
     end
   end

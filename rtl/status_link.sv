@@ -57,6 +57,7 @@ module status_link (
     .reset_n     (fabric_reset_n),
     .request     (request),
     .held_word   (held_word),
+    .load_enable (1'b1),
     .taken       (),
     .acknowledge (acknowledge),
     .word        (snapshot)

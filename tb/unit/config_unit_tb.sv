@@ -238,6 +238,56 @@ module config_unit_tb;
     end
   end
 
+  // After a core reset the first word that the core loads must hold every write whose data
+  // phase ended before the pin rose: the registers' word at the release or a later one.
+  // The time from the release to that load is kept, in core cycles, for the report.
+  bit          awaiting_first_load = 1'b0;
+  bit          first_load_seen = 1'b0;
+  logic [10:0] first_load_word = 11'd0;
+  logic [10:0] words_since_release[$];
+  real         release_time = 0.0;
+  real         load_time = 0.0;
+  real         longest_first_load = 0.0;
+
+  always @(posedge core_rst_n) begin
+    if (!scan_mode) begin
+      awaiting_first_load = 1'b1;
+      first_load_seen = 1'b0;
+      release_time = $realtime;
+      words_since_release.delete();
+      words_since_release.push_back(register_word);
+    end
+  end
+
+  always @(register_word) begin
+    if (awaiting_first_load) begin
+      words_since_release.push_back(register_word);
+    end
+  end
+
+  always @(posedge settings_loaded) begin
+    load_time = $realtime;
+  end
+
+  always @(negedge core_clk) begin
+    if (awaiting_first_load && settings_loaded) begin
+      bit found = 1'b0;
+      foreach (words_since_release[position]) begin
+        if (words_since_release[position] == core_word) begin
+          found = 1'b1;
+        end
+      end
+      check(found, $sformatf("first word loaded after a core reset is %03h; the registers held %03h at the release",
+                             core_word, words_since_release[0]));
+      awaiting_first_load = 1'b0;
+      first_load_seen = 1'b1;
+      first_load_word = core_word;
+      if ((load_time - release_time) / core_period > longest_first_load) begin
+        longest_first_load = (load_time - release_time) / core_period;
+      end
+    end
+  end
+
   // A capture is safe only if the held word was stable for the two receiver cycles that a
   // request launched with it needs to cross. The held word is sampled mid-cycle half a cycle
   // and one and a half cycles before each capture, and both samples must equal the word taken.
@@ -796,6 +846,83 @@ module config_unit_tb;
     settle("after scan-mode reset");
   endtask
 
+  // Writes made while the core is held in reset (case A) and writes racing the reset's
+  // assertion (case C). The first word that the core loads after the release must be the
+  // registers' word, and with ENABLE = 0 in it.
+  task automatic expect_first_load(input string context_name);
+    settle(context_name);
+    check(first_load_seen && first_load_word == expected_word,
+          $sformatf("%s: first word loaded after the release is %03h (seen %0b), registers hold %03h",
+                    context_name, first_load_word, first_load_seen, expected_word));
+  endtask
+
+  task automatic core_reset_write_test();
+    real start;
+    real hold;
+    logic [10:0] next_word;
+
+    // case A: CTRL written 1 to 11 fabric cycles after the pin falls, data phase ending at
+    // least two fabric cycles before the release
+    for (int offset = 1; offset <= 11; offset++) begin
+      write_register(ADDRESS_CTRL, 32'h1);
+      settle("case A setup");
+      @(posedge fabric_clk);
+      #(random_fraction() * fabric_period);
+      start = $realtime;
+      hold = real'($urandom_range(24, 48)) * core_period;
+      if (hold < core_reset_length()) begin
+        hold = core_reset_length();
+      end
+      core_rst_n = 1'b0;
+      repeat (offset) @(posedge fabric_clk);
+      #(drive_delay);
+      write_register(ADDRESS_CTRL, (offset % 2 == 0) ? 32'h0 : 32'h20);
+      repeat (2) @(posedge fabric_clk);
+      #(random_fraction() * fabric_period);
+      if ($realtime < start + hold) begin
+        #(start + hold - $realtime);
+      end
+      core_rst_n = 1'b1;
+      expect_first_load($sformatf("case A, write %0d fabric cycles into the reset", offset));
+    end
+
+    // case C: CTRL then, in the next cycle, NOISE_FLOOR (or CTRL with ENABLE = 0); the pin
+    // falls from two fabric cycles before to one after the end of the first data phase
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int step = 0; step < 12; step++) begin
+        write_register(ADDRESS_CTRL, 32'h1);
+        write_register(ADDRESS_NOISE_FLOOR, 32'($urandom_range(0, 99)));
+        settle("case C setup");
+        next_word = expected_word;
+        next_word[2:1] = 2'($urandom_range(1, 3));
+        if (variant == 0) begin
+          transfers = {word_transfer(1'b1, ADDRESS_CTRL, ctrl_value(next_word)),
+                       word_transfer(1'b1, ADDRESS_NOISE_FLOOR, 32'($urandom_range(150, 249)))};
+        end else begin
+          transfers = {word_transfer(1'b1, ADDRESS_CTRL, ctrl_value(next_word)),
+                       word_transfer(1'b1, ADDRESS_CTRL, 32'h0)};
+        end
+        @(posedge fabric_clk);
+        #(drive_delay);
+        fork
+          run_transfers();
+          begin
+            #((real'(step) + random_fraction()) * fabric_period / 4.0);
+            core_reset_pulse(core_reset_length());
+          end
+        join
+        if (variant == 0) begin
+          expected_word[2:0] = next_word[2:0];
+          expected_word[10:3] = transfers[1].data[7:0];
+        end else begin
+          expected_word[2:0] = 3'd0;
+        end
+        expect_first_load($sformatf("case C, variant %0d, pin falls %0.2f fabric cycles after the first address phase",
+                                    variant, real'(step) / 4.0));
+      end
+    end
+  endtask
+
   task automatic counter_test();
     bit [31:0] value;
     pulses_on = 1'b1;
@@ -922,13 +1049,16 @@ module config_unit_tb;
       error_test();
       idle_test();
       reset_sync_test();
+      core_reset_write_test();
       fabric_reset_test();
       counter_test();
       if (index == 0) begin
         wrap_test();
       end
       sweep();
-      $display("core %0.2f ns, fabric %0.2f ns: %0d checks passed, %0d failed so far", core_period, fabric_period, passed, failed);
+      $display("core %0.2f ns, fabric %0.2f ns: %0d checks passed, %0d failed so far; core reset release to settings_loaded at most %0.1f core cycles",
+               core_period, fabric_period, passed, failed, longest_first_load);
+      longest_first_load = 0.0;
     end
 
     $display("%0d passed, %0d failed", passed, failed);
