@@ -114,7 +114,7 @@ top-level testbench.
        neighbours.
      - medium
      - ``core_rst_n`` is synchronized on both edges. The stream port flops are cleared through D
-       first and the rest of the core one cycle later.
+       at the edge at which the rest of the core enters reset.
      - ``+test=resets``, and the timing of the reset path
    * - F1
      - With the corners beyond the input pair blocked, the lane logic spreads to both sides of the

@@ -159,7 +159,8 @@ Ports
      - shift clocks
      - Chain outputs (all chains end in the ``core_clk`` domain)
 
-Every input is read. No port accepts a transfer while the logic behind it is in reset.
+Every input is read except ``ahb_hwdata[31:8]`` and ``ahb_htrans[0]`` (SEQ is taken as NONSEQ). No
+port accepts a transfer while the logic behind it is in reset.
 
 
 Sample stream
@@ -170,8 +171,9 @@ is symbol period n, counting from 0. TUSER and the settings (ENABLE, RELIABILITY
 NOISE_FLOOR) are captured on the first beat and stay with the burst until its last decision, so a
 later register write never affects a burst that has started.
 
-The block holds two input buffers and fills them strictly in turn (A, B, A, ...), whatever the
-length of each burst. ``s_axis_tready`` follows these rules:
+The block holds two input buffers and fills them in turn (A, B, A, ...). A dropped burst does not
+take a turn, so the burst after it goes into the same buffer, which is free as soon as the dropped
+burst has ended. ``s_axis_tready`` follows these rules:
 
 * It is low while the core is in reset, and after a core reset until the core holds a complete
   settings word.
@@ -329,7 +331,9 @@ read.
 
 The counters live in the core, wrap at 2^16 and are cleared by a core reset. The fabric side shows
 snapshots that the core sends continually, so a read can lag the core. A read whose address phase
-starts 32 ``fabric_clk`` cycles or more after a count has last changed returns the final count.
+starts 32 ``fabric_clk`` cycles or more after a count has last changed or a core reset has ended,
+with the ``fabric_clk`` period at least the ``core_clk`` period, returns the final count. A read
+never returns an older value than an earlier read, except across a reset.
 BURSTS_DROPPED and BURSTS_TRUNCATED count a burst when its TLAST beat is accepted. A truncated burst
 is counted in BURSTS_TRUNCATED and, once its packet has been sent, in BURSTS_DECODED.
 
@@ -343,10 +347,13 @@ in flight, and the newest register values are sent next. A write that changes no
 transfer or not. The core either keeps its previous complete word or takes a new complete word,
 never a mix of the two.
 
-SETTINGS_PENDING reads 1 in a read whose address phase follows the data phase of such a write, and
-stays 1 until the core holds the newest word. When a read of STATUS returns SETTINGS_PENDING = 0
-and CORE_LOADED = 1, the core holds the values that the registers had when that read was made, and
-every burst whose first beat is accepted after the read uses them.
+SETTINGS_PENDING reads 1 in a read whose address phase is in or after the data phase of such a
+write, and stays 1 until the core holds the newest word. It falls within 8 ``core_clk`` plus 8
+``fabric_clk`` cycles of the end of the write's data phase (180 ns at the nominal clocks), or within
+16 ``core_clk`` plus 15 ``fabric_clk`` cycles (345 ns) when the write queues behind a transfer in
+flight. When a read of STATUS returns SETTINGS_PENDING = 0 and CORE_LOADED = 1, the core holds
+the values that the registers had when that read was made, and every burst whose first beat is
+accepted after the read uses them.
 
 
 Resets
@@ -359,14 +366,16 @@ resets and modes*). Either reset can be asserted at any time, alone or with the 
 Core reset
 ----------
 
-``core_rst_n`` passes a two-flop synchronizer, so the core sees it a few cycles late. By the fourth
-``core_clk`` edge after the pin falls, ``s_axis_tready`` and ``m_axis_tvalid`` are low, ``m_axis_tlast``
+``core_rst_n`` passes a synchronizer of four flops, so the core sees it a few cycles late. By the
+fourth ``core_clk`` edge after the pin falls (the fifth when it falls too close to an edge to be
+sampled by it), ``s_axis_tready`` and ``m_axis_tvalid`` are low, ``m_axis_tlast``
 and ``m_axis_tdata`` are 0, and the rest of the core is in reset. Beats accepted before that belong to a burst that is lost anyway. The
 reset discards every burst in the core: the one arriving, those stored or estimated, the one in the
 trellis and the one in the traceback. A packet in progress ends with ``m_axis_tvalid`` falling and
 no TLAST word. The counters and the burst numbering restart at 0.
 
-After the pin rises the core leaves reset by the fourth edge, requests the settings from the fabric
+After the pin rises the core leaves reset at the fourth edge (the fifth when it rises too close to
+an edge to be sampled by it), requests the settings from the fabric
 and keeps ``s_axis_tready`` low until it holds them. It loads only a word that the fabric takes from
 its registers after the core has left reset, so the word holds every write whose data phase ended
 before the pin rose. If the registers hold ENABLE = 1, ``s_axis_tready`` rises within 17
@@ -388,7 +397,8 @@ Fabric reset
 A fabric reset returns every register to its reset value. While ``fabric_rst_n`` is low the slave
 drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY and takes no transfer. The counter registers and
 CORE_LOADED read 0 until the first snapshot after the reset arrives, after which they show the
-core's counts, which a fabric reset does not clear.
+core's counts, which a fabric reset does not clear. That first snapshot may have been taken before
+the reset.
 
 The core keeps working on its current settings. After the release the fabric sends the reset values
 (ENABLE = 1, RELIABILITY_SHIFT = 0, NOISE_FLOOR = 16), and bursts that start after the core holds
@@ -401,7 +411,8 @@ the reset. The request passes a two-flop synchronizer, and the core holds the re
 third ``core_clk`` edge after that ``fabric_clk`` edge. If the core held ENABLE = 0 before the reset
 and the next input buffer in turn is free, ``s_axis_tready`` therefore rises at the fourth
 ``core_clk`` edge after the second ``fabric_clk`` edge. A ``core_clk`` edge too close to that
-``fabric_clk`` edge to sample the request is not counted.
+``fabric_clk`` edge to sample the request (within the setup and hold window of the synchronizer's
+first flop) is not counted.
 
 
 Where requests meet
@@ -411,6 +422,10 @@ AHB write and read of one register in consecutive cycles
    A read whose address phase is in the data phase of a write to the same register returns the
    value just written. A read followed by a write in the next cycle returns the old value. Two
    writes in consecutive cycles leave the second value.
+
+STATUS read during a settings write
+   A read of STATUS whose address phase is in the data phase of a write to CTRL or NOISE_FLOOR
+   reads SETTINGS_PENDING = 1.
 
 Settings writes in consecutive cycles
    A write to CTRL followed by a write to NOISE_FLOOR can reach the core as one word or as two. A
@@ -422,7 +437,9 @@ Settings write while a burst is in flight
    A burst whose first beat was accepted before the write's data phase uses the old word to its
    end. A burst whose first beat is accepted after a read of STATUS that shows the transfer has
    finished uses the new word. A burst that starts in between uses either word, decided by the
-   cycle in which the core takes the new one. Clearing ENABLE during a burst does not cut it short.
+   cycle in which the core takes the new one. A first beat accepted at the edge at which the core
+   takes a new word, or at the next edge, is admitted under the older word's ENABLE and uses the
+   new word. Clearing ENABLE during a burst does not cut it short.
 
 Burst arriving while both input buffers are busy
    ``s_axis_tready`` stays low at the burst's first beat. The source holds the beat, as AXI4-Stream

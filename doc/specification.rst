@@ -56,7 +56,7 @@ to 3 or 4.
 Estimator latency
 -----------------
 
-The time from a burst's last sample to its trellis start is at most 650 core cycles with two lanes.
+The time from a burst's TLAST beat to its trellis start is at most 650 core cycles with two lanes.
 The bound follows from a stream that arrives at the carriers' average rate, one sample every
 3,205 / 156.25 = 20.5 cycles, and that must never see ``s_axis_tready`` low.
 
@@ -135,7 +135,8 @@ the trellis from input buffer A, burst n+1 is written into buffer B and estimate
 traced back from one survivor bank while the trellis writes the other. A parameter set belongs to
 its input buffer (set 0 to A, set 1 to B), and a survivor bank follows its burst, not a unit.
 
-The scheduler starts the estimator when a buffer's last sample is written. It starts the front end
+The scheduler starts the estimator on a buffer once the burst's TLAST beat has been accepted, so a
+truncated burst is estimated after its discarded tail. It starts the front end
 and the trellis on an estimated buffer when the trellis is idle and a survivor bank is free, and the
 traceback on a written bank when the traceback is idle. A buffer is freed when its trellis ends, and
 a bank when the traceback has sent the packet's last word. Bursts are processed in arrival order.
@@ -288,8 +289,8 @@ same gain as a multiplication by 181/256 (0.70703). Each component is then round
 saturated to 12 bits, and both branches are treated alike.
 
 The gain keeps the buffer word at 48 bits. Without it, (2047, 2047) at an odd m would become
-(2895, 0), and -2048 negated at an even m would become +2048. With it, the only value that
-saturates is (2047 + 2048) / 2, rounded up to 2048 and held at 2047.
+(2895, 0), and -2048 negated at an even m would become +2048. With it, a component saturates only
+where the sum of the pi/4 turn is 4,095 or 4,096, which gives 2048 and is held at 2047.
 
 
 Training codes
@@ -668,10 +669,10 @@ Core reset
 ----------
 
 ``core_rst_n`` is asserted asynchronously at the pin, but both of its edges are synchronized into
-``core_clk`` by ``reset_sync``. Two flops without a clear sample the pin. Their output drives
+``core_clk`` by ``reset_sync``. Two flops without a clear sample the pin, a third drives
 ``port_clear``, which clears the stream port flops (``s_axis_tready``, ``m_axis_tvalid`` and the
-other port registers) through their D inputs. One cycle later ``reset_n`` resets the rest of the
-core asynchronously. The stream handshakes therefore change only at ``core_clk`` edges, as the
+other port registers) through D, and a fourth drives ``reset_n``, which resets the rest of the core
+asynchronously at the same edge. The stream handshakes therefore change only at ``core_clk`` edges, as the
 neighbouring blocks expect, and the release of the core's flops is timed as recovery and removal.
 
 .. list-table:: Core reset timing, in core_clk edges after the pin changes
@@ -684,16 +685,17 @@ neighbouring blocks expect, and the release of the core's flops is timed as reco
      - edge 1 (2)
      - edge 1 (2)
    * - ``port_clear`` changes
-     - after edge 2 (3)
-     - after edge 2 (3)
+     - after edge 3 (4)
+     - after edge 3 (4)
    * - Port flops cleared through D
-     - edge 3 (4)
+     - edge 4 (5)
      - held until ``reset_n`` releases
    * - ``reset_n`` changes for the rest of the core
-     - after edge 3 (4)
-     - after edge 3 (4)
+     - after edge 4 (5)
+     - after edge 4 (5)
 
-The value in parentheses applies when the pin changes too close to an edge to be sampled by it.
+The value in parentheses applies when the pin changes too close to an edge to be sampled by it
+(within the setup and hold window of the synchronizer's first flop).
 
 The minimum assertion is 8 ``core_clk`` cycles and 4 ``fabric_clk`` cycles, with both clocks running,
 because the fabric side of each link must see the core's half go idle before the core leaves reset.

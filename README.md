@@ -151,7 +151,7 @@ RTL with run N's scripts), setup after the tree went from -0.60 ns (TNS -18.73 n
 - CI takes about 21 minutes (1,284 s on a clean clone of a05cf7e) against the aim of 20; global
   placement and its tie-cell check are most of it.
 - The Liberty models carry no derate; the top level applies its own (`doc/integration.rst`).
-- The block is 2.6 times the cell estimate (`runs/synthesis_size.rst`).
+- The block is 2.9 times the cell estimate, 2.7 in logic cells (`runs/synthesis_size.rst`).
 
 ## Use
 
