@@ -251,3 +251,21 @@ lifts the limit (``signoff run build/mutants6/silverbell_eq.toml --only mutants 
 579 s). It gave the same verdicts, 28 of 30 with one other proved equivalent and 13 of 20 in
 control logic with none, and the same seven survivors. Its logged proof commands still carry
 ``prlimit --cpu=20`` (51 commands) and ``--cpu=24`` (11), so patience still does not reach them.
+
+Settings link after the core reset change
+-----------------------------------------
+
+The core reset change at 6610e5e (``armed`` and its two flush flops in ``settings_link``, and
+``load_enable`` in ``handshake_receiver``) changes the draw. ``make mutants SIGNOFF_CORES=3`` at
+6610e5e gave 27 of 30 over all modules with one other proved equivalent (bar 26, passes) and 13 of
+20 in control logic (bar 14, fails), with 99.35% of lines and 99.30% of branches covered, in 510 s.
+The control draw and its seven survivors are unchanged.
+
+Mutant 17 of the all-modules draw, ``flushed_1`` stuck at 1, survives the locked bench. It lets
+``armed`` rise one edge early, before the request synchronizer has flushed, so a request raised
+before the release is loaded: the fault that the change mends. The configuration unit bench
+(``tb/unit/run_config_unit.sh``, seed 1) on a scratch copy of ``rtl/`` with that mutation gave
+736,587 passed and 173 failed, the same failures as the RTL before the change (cases A and C of
+``core_reset_write_test``); on 6610e5e it gives 777,341 passed and 0 failed. Sign-off counts the
+locked bench only, so mutant 17 stays a survivor there. Mutant 26, ``load_enable`` stuck at 0, is
+caught by the locked bench.
