@@ -137,7 +137,7 @@ route: $(ROUTE)
 final: $(FINAL)
 gds: $(GDS)
 
-$(eval $(call stamp,global_route,$(CTS) $(ROUTE_COMMON) flow/scripts/global_route.tcl flow/scripts/congestion_summary.py))
+$(eval $(call stamp,global_route,$(CTS) $(ROUTE_COMMON) flow/scripts/routing.tcl flow/scripts/global_route.tcl flow/scripts/congestion_summary.py))
 $(GLOBAL_ROUTE): $(STAMPS)/global_route.sha
 	$(call run,5_1_global_route,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/global_route.tcl)
 	python3 flow/scripts/congestion_summary.py $(BUILD)/reports/5_1_congestion.csv > $(BUILD)/reports/5_1_congestion.txt

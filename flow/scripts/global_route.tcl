@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/scripts/repair.tcl
+source flow/scripts/routing.tcl
 source flow/clock_settings.tcl
 source flow/route_settings.tcl
 read_db $build/4_cts.odb
@@ -33,7 +34,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion
 
 # antennas, with diodes placed by the repair and routed incrementally
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+repair_antennas_all_nets $antenna_iterations
 check_placement -verbose
 global_connect
 

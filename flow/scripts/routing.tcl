@@ -3,6 +3,25 @@ proc route_details {stage} {
   detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
 
+# The port nets are held from the timing repairs (detail_place.tcl), and the antenna repair stops
+# with ODB-0373 on a held net that needs a diode (run AA: s_axis_tvalid, 447 um from its pin to its
+# buffer). A diode on a port net changes no logic, so the hold is lifted for the repair alone.
+proc repair_antennas_all_nets {iterations} {
+  global antenna_diode antenna_ratio_margin
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
+  repair_antennas $antenna_diode -iterations $iterations -ratio_margin $antenna_ratio_margin
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  puts "antenna repair: hold lifted from [llength $held] port nets and set again"
+}
+
 # each antenna repair reroutes the nets it touched
 proc repair_routed_antennas {stage rounds} {
   global build antenna_diode antenna_ratio_margin fill_cells
@@ -15,7 +34,7 @@ proc repair_routed_antennas {stage rounds} {
     }
     remove_fillers
     # on detailed routes the repair takes one iteration (GRT-0121)
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+    repair_antennas_all_nets 1
     filler_placement $fill_cells
     global_connect
     route_details $stage
