@@ -15,7 +15,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# The incremental route restores each net's global route from the guides in the database. On run
+# AA's routed database the guides of 11 nets reached none of one of their pins (GRT-0304), though no
+# cell had moved since the global route, and the setup repair stopped at its first move on one of
+# them (RSZ-0074). The block is therefore routed globally again before the repair: the detailed wires
+# stay, and only the nets that the repair changes are routed again on the new guides.
 remove_fillers
+global_route -allow_congestion
 global_route -start_incremental
 
 # the tree builder leaves a few registers on trunk nets, where they see the trunk's whole wire. One whose
