@@ -15,13 +15,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# The incremental route restores each net's global route from the guides in the database. On run
-# AA's routed database the guides of 11 nets reached none of one of their pins (GRT-0304), though no
-# cell had moved since the global route, and the setup repair stopped at its first move on one of
-# them (RSZ-0074). The block is therefore routed globally again before the repair: the detailed wires
-# stay, and only the nets that the repair changes are routed again on the new guides.
 remove_fillers
-global_route -allow_congestion
 global_route -start_incremental
 
 # the tree builder leaves a few registers on trunk nets, where they see the trunk's whole wire. One whose
@@ -106,9 +100,40 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # reported, and the electrical and hold repairs go on. On run S's routed database the first buffer
 # removal stopped the repair before any move (GRT-0013: the incremental global route held no route for
 # a net that the electrical pass had just made), so the routed repair removes no buffer
-if {[catch {repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -setup_margin $eco_setup_margin \
-      -max_utilization $repair_max_utilization -max_iterations $eco_max_iterations} message]} {
+#
+# On run AA's routed database the incremental route could not restore the global routes of 11 nets
+# from their guides (GRT-0304: a pin not covered), though no cell had moved since the global route,
+# and a fresh global route of the whole block gave the same 11. The setup repair stopped at its
+# first move on one of them (RSZ-0074) and left -0.55 ns unrepaired. A net that stops the repair so is
+# held from the repair with the cells on it, whose resizing would estimate the net again, and the
+# repair starts again, at most eight times; the holds are lifted before the changed nets are routed
+# again.
+set held_nets {}
+set held_cells {}
+for {set attempt 1} {$attempt <= 9} {incr attempt} {
+  if {![catch {repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+        -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization \
+        -max_iterations $eco_max_iterations} message]} {
+    break
+  }
   puts "eco: setup repair stopped: $message"
+  if {$attempt == 9 || ![regexp {RSZ-0074.* net '([^']+)'} $message -> name]} {
+    break
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
+    break
+  }
+  $net setDoNotTouch 1
+  lappend held_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  puts "eco: $name held from the repair with its cells, and the repair starts again"
 }
 repair_hold_with_scan
 
@@ -118,4 +143,10 @@ unset_path_exceptions -hold -from [get_ports scan_in*]
 repair_hold_with_scan
 set_false_path -hold -from [get_ports scan_in*]
 
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
 route_changed 5_3_eco eco $before $rewired
