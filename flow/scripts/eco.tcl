@@ -102,38 +102,23 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # a net that the electrical pass had just made), so the routed repair removes no buffer
 #
 # On run AA's routed database the incremental route could not restore the global routes of 11 nets
-# from their guides (GRT-0304: a pin not covered), though no cell had moved since the global route,
-# and a fresh global route of the whole block gave the same 11. The setup repair stopped at its
-# first move on one of them (RSZ-0074) and left -0.55 ns unrepaired. A net that stops the repair so is
-# held from the repair with the cells on it, whose resizing would estimate the net again, and the
-# repair starts again, at most eight times; the holds are lifted before the changed nets are routed
-# again.
-set held_nets {}
-set held_cells {}
-for {set attempt 1} {$attempt <= 9} {incr attempt} {
-  if {![catch {repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-        -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization \
-        -max_iterations $eco_max_iterations} message]} {
-    break
-  }
+# from their guides (GRT-0304: a pin that straddles a global-route cell's edge not covered), and a
+# fresh global route of the whole block gave the same 11. The setup repair stopped at its first move
+# on one of them (RSZ-0074) and left -0.55 ns unrepaired. When the repair stops so, it runs again with
+# the placement estimate for the nets that it changes, as the last repair and the last ECO do, and
+# the extraction for every other net.
+set repair_command {repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization -max_iterations $eco_max_iterations}
+if {[catch $repair_command message]} {
   puts "eco: setup repair stopped: $message"
-  if {$attempt == 9 || ![regexp {RSZ-0074.* net '([^']+)'} $message -> name]} {
-    break
+  estimate_parasitics -placement
+  read_corner_spefs [file rootname $::env(ECO_INPUT)].spef
+  report_worst_slack -max
+  if {[catch $repair_command message]} {
+    puts "eco: setup repair on the placement estimate stopped: $message"
+  } else {
+    puts "eco: setup repair on the placement estimate ended"
   }
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isDoNotTouch]} {
-    break
-  }
-  $net setDoNotTouch 1
-  lappend held_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held_cells $inst
-    }
-  }
-  puts "eco: $name held from the repair with its cells, and the repair starts again"
 }
 repair_hold_with_scan
 
@@ -143,10 +128,4 @@ unset_path_exceptions -hold -from [get_ports scan_in*]
 repair_hold_with_scan
 set_false_path -hold -from [get_ports scan_in*]
 
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
 route_changed 5_3_eco eco $before $rewired
