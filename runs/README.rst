@@ -663,6 +663,16 @@ tree with placement parasitics, and H has global-route parasitics.
      - sign-off routing passes
      - 1,489,218
      - closure_Z
+   * - AA
+     - 6610e5e (new RTL), clean clone, empty build folder; flow fixes at 7eadd03 and 25680f2; finished at 396a2b9 from the last ECO
+     - last ECO, extracted; clock routing (-0.168 ns, not used); views, routed checks, sign-off release run (release 1.2)
+     - 0.007 (sign-off: 0.006997)
+     - 0
+     - 0.100 (sign-off: 0.10016, func, fast)
+     - none
+     - sign-off routing passes
+     - 1,484,081
+     - closure_AA
 
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
 design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).

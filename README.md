@@ -8,65 +8,66 @@ Python reference model in `model/`.
 
 ![Routed block](runs/route.png)
 
-The picture is the routed design of run Z3 (`runs/closure_Z.rst`), release 1.1, on the frozen
-outline: the input pair on the west edge with its 240 um channel and the blocked corner north of it,
-the survivor SRAM column on the east edge under the north-east keep-out, lanes, state bank,
-estimator and front end between them, and TopMetal1 supply straps across the whole block.
+The picture is the routed design of run AA (`runs/closure_AA.rst`), release 1.2, after its last
+ECO, on the frozen outline: the input pair on the west edge with its 240 um channel and the blocked
+corner north of it, the survivor SRAM column on the east edge under the north-east keep-out, lanes,
+state bank, estimator and front end between them, and TopMetal1 supply straps across the whole
+block.
 
-**Release 1.1 is commit 89d1648 (run Z3), and it is not signed off.** Its sign-off release run gave
-SIGNOFF FAIL with 29 groups passing and one failing: the control-logic mutants (13 of 20 against a
-bar of 14, the same seven survivors; the bench is locked for this release). The project's clock
-report fails at all three corners on the spread of `core_clk` at its registers (0.396 ns at slow
-against 0.30 ns), which the registers that the last repair delays on purpose set. Every tree pin is
-within its slew limit at every corner. Every other sign-off group and project check passes. Run Z3
-is run W's routed database after its last ECO (run W: `make signoff THREADS=12` at e5e98d6 to
-f5b4ab6) with the clock routing stage and everything after it built by `make signoff THREADS=12
-SIGNOFF_FLAGS=--release` at 89d1648. Run X, a clean checkout of 8f8960b with an empty build folder,
-rebuilt run W's stages to the same figures and the same routed extraction up to its routed repair.
-This replaces the declaration of release 1.1 at 4ad204e (run Y), whose clock report, run at typical
-and fast only afterwards, also failed on one tree pin's slew there (150.4 ps against 150 ps, 126.5
-ps against 115 ps). Release 1.0 (bd8f1c7, run Q) stays buildable, and neither is signed off.
+**Release 1.2 is commit 396a2b9 (run AA), and it is not signed off.** Commit 6610e5e mends the
+settings link after a core reset: the core loads only a settings word that the fabric took from its
+registers after the release, so a write made during the reset, or racing its assertion, is never
+missed (the configuration unit bench's `core_reset_write_test`; `doc/design_review.rst`, R4). Run
+AA laid that RTL out from an empty build folder in a clean clone with an empty HOME, `make signoff
+THREADS=12 SIGNOFF_FLAGS=--release`, going on after three flow fixes (7eadd03, 25680f2, 396a2b9) from
+the stage that each changed, and finished from the last ECO (`FINAL_INPUT=build/flow/5_5_upsize.odb`)
+because the clock routing stage cost 0.175 ns of setup (-0.168 ns). Its release run gave SIGNOFF
+FAIL with 27 groups passing and two failing: the control-logic mutants (13 of 20 against 14) and the
+record, whose excepted endpoints (14,361) differ by two from run W's record in `runs/signoff.csv`.
+The project's clock report fails at every corner on tree pin slew (304.8 ps at slow against 210 ps)
+and on the spread (0.527 ns against 0.30 ns). Every other sign-off group and project check passes.
+Release 1.1 (89d1648, run Z3) has the core reset fault and is superseded; release 1.0 (bd8f1c7, run
+Q) stays buildable. Neither is signed off.
 
 ## Targets against results
 
-Figures marked run Z3 come from the flow stages of run W and run Z3 (`runs/closure_W.rst`,
-`runs/closure_Z.rst`), the routed checks of run Z3's `make signoff` and its sign-off release run at
-89d1648. `runs/signoff.csv` is run W's record run (f5b4ab6); the release run's record group passes
-against it, so it was not recorded again. The flow reads every corner as sign-off does (capacitance
-1.12 times nominal at slow and 0.88 at fast), so its stage figures are on sign-off's scale; figures
-on placement and global-route parasitics are estimates.
+Figures marked run AA come from run AA's stages, its routed checks and its sign-off release run at
+396a2b9 (`runs/closure_AA.rst`); run Z3's figures, of the RTL before 6610e5e, are in
+`runs/closure_Z.rst`. The flow reads every corner as sign-off does (capacitance 1.12 times nominal
+at slow and 0.88 at fast), so its stage figures are on sign-off's scale; figures on placement and
+global-route parasitics are estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | met, 0.00574 ns. Stages: -0.23 ns placed, -0.28 ns after the tree, -0.59 ns after repair on the global routes, -0.37 ns routed, -0.232 ns after the routed repair, -0.385 ns after the last repair, 0.002 ns after the last ECO, 0.006 ns after the clock routing stage. Earlier passes: run T -0.401 ns, run V -0.084 ns, run Y 0.00216 ns | run Z3, release run at 89d1648 |
-| Core clock, typical corner | setup met | met, 1.561 ns | run Z3 |
-| Recovery, slow corner | met | met | run Z3 |
-| Hold, every corner, both modes | met | met; worst 0.0362 ns (func, fast; run Y 0.0288 ns, run W 0.065 ns), from an input-buffer register whose clock the clock routing stage made earlier to a scan data pin of the estimator | run Z3 |
-| Clock trees | slew at every tree pin at most 150 ps at typical (210 ps at slow, 115 ps at fast); spread of `core_clk` at its registers at most 0.30 ns at slow (0.19 ns at typical, 0.13 ns at fast) | sign-off's clock check passes. The project's clock report fails on the spread at all three corners: `core_clk` registers over 0.396, 0.249 and 0.174 ns (run Y 0.391, 0.251, 0.180 ns), whose latest are the 42 registers that the last repair delays on purpose; without them 0.283, 0.166 and 0.135 ns. Every tree pin within its limit: worst 174.7, 135.0 and 114.2 ps (run Y 185.6 ps at slow but 150.4 and 126.5 ps, over the limit, at typical and fast); `fabric_clk` 0.079 ns at slow | run Z3, clock report on its own extraction |
-| Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | run Z3's release run |
+| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | met, 0.006997 ns. Stages: -0.07 ns placed, -0.06 ns after the tree, -0.27 ns after repair on the global routes, -0.55 ns routed, -0.499 ns after the routed repair, 0.007 ns after the last repair and after the last ECO; the clock routing stage gave -0.168 ns and was not used. Run Z3 0.00574 ns | run AA, release run at 396a2b9 |
+| Core clock, typical corner | setup met | met, 1.571 ns | run AA |
+| Recovery, slow corner | met | met, 1.316 ns | run AA |
+| Hold, every corner, both modes | met | met; worst 0.10016 ns (func, fast; run Z3 0.0362 ns) | run AA |
+| Clock trees | slew at every tree pin at most 150 ps at typical (210 ps at slow, 115 ps at fast); spread of `core_clk` at its registers at most 0.30 ns at slow (0.19 ns at typical, 0.13 ns at fast) | sign-off's clock check passes (44.2 ps at the registers' clock pins at typical). The project's clock report fails at every corner: tree pins over their limit 5, 6 and 8, worst 304.8, 255.2 and 221.9 ps at `clock_balance_12354179/A`; `core_clk` registers over 0.527, 0.410 and 0.329 ns. Run Z3, with the clock routing stage, had every tree pin within its limit and a spread of 0.396, 0.249 and 0.174 ns | run AA, clock report on the last ECO's extraction |
+| Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | run AA's release run |
 | Cycles per trellis step, `LANES` = 2 | at most 16 | 16 (`FIGURE symbol_cycles`) | same |
 | Estimator latency | within 650 cycles | 396 cycles (unit bench) | e33e02a |
-| Cells | about 32,000 (estimate) | 86,481 logic cells and 5,176 buffers and ties after synthesis (91,665 in all); `LANES` = 2 is the nearest | run V's synthesis (468c3dd), reused by run W and rebuilt the same by run X (8f8960b) |
-| Outline 1.3:1 at 53% | frozen at RTL freeze | die 2,309.76 x 1,776.60 um; 54.5% of the core filled by routed cells and macros | run Z3, `check_floorplan.py` |
-| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the routed database | run Z3 |
-| Scan | eight chains, balanced within 2% | 8 chains of 882 to 883 flops, one through a lockup latch, no synchronizer first stage before the latch or at a chain's end; the shift simulation passes every chain on the routed netlist | run Z3 |
-| Bit slices | no sliced register more than two rows from its site | 3,067 registers, largest distance 0.00 um | run Z3, routed database |
-| Tie cells of SRAM pins | beside their pins | 1,648, the farthest 39.36 um from its pin (check fails beyond the halo and 20 um) | run W, placement (e5e98d6) |
-| Bench on RTL | all runs pass | 15 of 15 items | run Z3's release run |
-| Coverage | 90% lines and branches | the release run's coverage group passes (99.34% lines, 99.30% branches with `make mutants` on the same RTL) | run Z3 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 pass; control 13 of 20, the same seven survivors after three rounds of better tests (`runs/mutants.rst`); `make gates` catches one more outside the sign-off count | run Z3's release run |
-| No control output unknown after reset | four-state simulation | passes (`make xcheck`) | run Z3 |
-| Structure, crossings, equivalence, gate-level bench, power grid, macros | pass | all pass | run Z3's release run |
-| Detailed route | no violation | none after each routing stage and antenna round; sign-off's routing check passes | run Z3 |
-| Antennas | clean | sign-off's antenna group passes. A stricter copy of the kit's antenna deck, which credits no diode that only a higher metal joins, flags six gates at cumulative ratios of 200.7 to 240.2 against 200 (five inside the survivor SRAMs' own layout, one standard cell beside input B), the same on runs W, Y and Z3 | run Z3 |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss (sign-off's electrical group, 19 of 19) | run Z3 |
-| Static IR drop | 3% per rail | VSS 0.53% (6.35 mV), VDD 0.42% (5.07 mV) | run Z3 |
-| LVS | clean | clean (the kit's SRAMs as black boxes) | run Z3 |
-| DRC | clean | clean (the kit's SRAMs as black boxes; density and the kit's extra rules not run) | run Z3 |
-| Power, typical, bench workload | reported | 89.32 mW | run Z3 |
+| Cells | about 32,000 (estimate) | 86,805 logic cells and 5,196 buffers and ties after synthesis (92,009 in all; sign-off's own synthesis 92,001); `LANES` = 2 is the nearest | run AA (6610e5e) |
+| Outline 1.3:1 at 53% | frozen at RTL freeze | die 2,309.76 x 1,776.60 um; 54.4% of the core filled by routed cells and macros | run AA, `check_floorplan.py` |
+| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the routed database | run AA |
+| Scan | eight chains, balanced within 2% | 8 chains of 882 to 883 flops, one through a lockup latch; the shift simulation passes every chain on the routed netlist | run AA |
+| Bit slices | no sliced register more than two rows from its site | 3,067 registers, largest distance 0.00 um, on each ECO stage's own database and the finished one | run AA |
+| Tie cells of SRAM pins | beside their pins | 1,648, the farthest 39.36 um from its pin (check fails beyond the halo and 20 um) | run W, placement (e5e98d6); not read on run AA |
+| Bench on RTL | all runs pass | 15 of 15 items | run AA's release run |
+| Coverage | 90% lines and branches | 99.35% lines, 99.30% branches | run AA's release run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 pass (one other proved equivalent); control 13 of 20 (`runs/mutants.rst`). Survivor 17 of the all-modules draw, `flushed_1` stuck at 1, fails the configuration unit bench 173 times | run AA's release run |
+| No control output unknown after reset | four-state simulation | passes (`make xcheck`) | run AA |
+| Structure, crossings, equivalence, gate-level bench, power grid, macros | pass | all pass | run AA's release run |
+| Detailed route | no violation | none after each routing stage and antenna round; sign-off's routing check passes | run AA |
+| Antennas | clean | sign-off's antenna group passes; the stricter deck of run Z3's record was not run on run AA | run AA |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss (sign-off's electrical group, 19 of 19) | run AA |
+| Static IR drop | 3% per rail | VSS 0.512% (6.15 mV), VDD 0.382% (4.59 mV) | run AA |
+| LVS | clean | clean (the kit's SRAMs as black boxes) | run AA |
+| DRC | clean | clean (the kit's SRAMs as black boxes; density and the kit's extra rules not run) | run AA |
+| Power, typical, bench workload | reported | 89.54 mW | run AA |
 
-Run W's stages ran in its `make signoff` at e5e98d6 and f5b4ab6 (`runs/closure_W.rst`). Run Z3's
-build folder was a copy of run Z2's, itself a copy of run Y's and so of run W's, and its `make
+Run AA's stages, faults and release run are in `runs/closure_AA.rst`. Run W's stages ran in its
+`make signoff` at e5e98d6 and f5b4ab6 (`runs/closure_W.rst`). Run Z3's build folder was a copy of run Z2's, itself a copy of run Y's and so of run W's, and its `make
 signoff THREADS=12 SIGNOFF_FLAGS=--release` built the clock routing stage, the GDS, the views, the
 routed checks and the release run (`runs/closure_Z.rst`, with runs Z and Z2, run Y's clock report
 at typical and fast, and the worst endpoints). Release 1.1's earlier declarations (run Y at 4ad204e,
@@ -83,14 +84,13 @@ exhaustive saturation check (`make unit-lane`), the four-state reset check, the 
 constraints for `func` and `shift`, the crossings listed for sign-off, the flow from synthesis to
 GDS on the frozen outline with its floorplan, scan, slice, tie-cell, power-grid and clock checks, a
 flow whose corners read as sign-off's do, and the hand-off views (`make views`,
-`doc/integration.rst`, whose tables give release 1.1's figures). Run Z3's views check passes
-(insertion delay of `core_clk` 2.581 to 2.987 ns at slow). Closed in run Z3's release run: setup at
-slow and every other timing group, electrical, crossings, routing, DRC, LVS, antennas, clocks, IR
-drop, equivalence, the comparison with the RTL and the gate-level bench. Run Z3 routes at 54.5% of
-the core with no overflow and no router violation, and every clock tree pin is within its slew
-limit at slow, typical and fast. The endpoints that each timing exception reaches are listed in the
-integration notes and checked by `make signoff` (`flow/scripts/report_exceptions.tcl`, passing on
-run Z3 with the same endpoints as run Y).
+`doc/integration.rst`, whose tables give release 1.1's figures, not run AA's). Run AA's views check
+passes (insertion delay of `core_clk` 2.486 to 2.996 ns at slow). Closed in run AA's release run:
+setup at slow and every other timing group, electrical, crossings, routing, DRC, LVS, antennas,
+sign-off's clock group, IR drop, equivalence, the comparison with the RTL and the gate-level bench.
+Run AA routes at 54.4% of the core with no overflow and no router violation. The endpoints that
+each timing exception reaches are listed in the integration notes and checked by `make signoff`
+(`flow/scripts/report_exceptions.tcl`, passing on run AA).
 
 ### RTL freeze and outline
 
@@ -114,24 +114,27 @@ RTL with run N's scripts), setup after the tree went from -0.60 ns (TNS -18.73 n
 
 ### Open
 
+- Run AA's global placement repair left `s_axis_tvalid`'s only load 447 um from its pin, and its
+  routed repair's setup step stopped on nets whose global routes the incremental route cannot
+  restore (RSZ-0074), then repaired on the placement estimate, which read -0.135 ns where the
+  extraction then read -0.499 ns; the last repair's useful skew closed it (`runs/closure_AA.rst`).
+- The record group fails on run AA: the excepted endpoints (14,361) differ by two from run W's
+  record in `runs/signoff.csv`, since the settings link's new flops changed them. A new record
+  (`signoff run ... --record`) was started on run AA and had not ended when this README was written.
 - Control-logic mutants: 13 of 20 against a bar of 14 after three rounds of better tests; port
   traces show none of the seven survivors at any output. The sign-off's equivalence proofs stop at a
   CPU limit of 20 s that `patience` does not raise, and by hand at 900 to 1,800 s they decided none
   of the survivors (`runs/mutants.rst`). The bench is locked for the timing release. First row of
   `signoff/pending`.
-- Clock tree spread, the second row of `signoff/pending`: the project's clock report on run Z3 gives
-  a `core_clk` spread of 0.396, 0.249 and 0.174 ns at slow, typical and fast against the
-  specification's 0.30, 0.19 and 0.13 ns. The latest registers are the 42 that the last repair
-  delays on purpose, seven of them by three buffers (0.33 ns at slow, 0.13 ns at fast), which their
-  setup needs (0.06 to 0.11 ns of slack left after the delay). Without them the tree spreads over
-  0.283, 0.166 and 0.135 ns. Runs Q to Z3 brought the slow figure from 0.835 ns through 0.663 ns
-  (run V) to 0.39 ns. Sign-off's own clock check passes.
-- Setup at slow passes by 6 ps in run Z3: the margin rests on the useful skew of 42 registers and
-  the last ECO's resizing, and the routed repair alone leaves lane 1's second stage at -0.232 ns.
-- Hold passes by 0.0362 ns (func, fast) in run Z3, against 0.065 ns in run W: the clock routing
-  stage made part of the ungated tree faster, and no hold repair follows it.
-- The fast corner's worst clock tree pin is at 114.2 ps against its limit of 115 ps, a load of a
-  net that drives eight trellis buffers over 650 um from the middle of their row.
+- Clock trees, the second row of `signoff/pending`: the project's clock report on run AA finds tree
+  pins over their slew limit at every corner (worst 304.8 ps at slow against 210 ps, 5, 6 and 8
+  pins at slow, typical and fast) and a `core_clk` spread of 0.527, 0.410 and 0.329 ns against
+  0.30, 0.19 and 0.13 ns. Run AA is finished from its last ECO because the clock routing stage,
+  which mends such pins, moved the arrivals and cost 0.175 ns of setup with no repair after it. On
+  run Z3 that stage left every pin within its limit and a spread of 0.396 ns at slow, set by 42
+  registers delayed on purpose (21 in run AA). Sign-off's own clock check passes.
+- Setup at slow passes by 7 ps in run AA: the margin rests on the useful skew of 21 registers and the
+  last repair's resizing, and the routed repair alone leaves -0.499 ns.
 - Antennas beyond sign-off: a stricter copy of the kit's antenna deck, which credits no diode that
   only a higher metal joins, flags six gates at cumulative ratios of 200.7 to 240.2 against 200 on
   runs W, Y and Z3 alike (the same 38 reported pieces at the same places), five of them inside the
@@ -139,19 +142,20 @@ RTL with run N's scripts), setup after the tree went from -0.60 ns (TNS -18.73 n
 - Floorplan (design review cases F1 and F3): 173 nets cross input B and 340 the survivor column in
   run W's placement (as in run V, and runs Y and Z3 share it), and the farthest SRAM tie cell stands
   39.36 um from its pin against 40 um. Sharing a tie among neighbouring pins is the fix to try.
-- Release 1.1 (89d1648, run Z3) and release 1.0 (bd8f1c7, run Q) are declared and neither is signed
-  off. Release 1.1's sign-off release run fails on the control mutants alone.
-- Release 1.1 was not built by one `make signoff` from a clean checkout at one commit: run Z3's
-  stages up to the last ECO are run W's (e5e98d6 to f5b4ab6), reused through copied build folders
-  whose stamps follow the content of each stage's inputs, and run X rebuilt them from a clean
-  checkout of 8f8960b to the same extraction up to its routed repair, where it was stopped.
+- Release 1.2 (396a2b9, run AA), release 1.1 (89d1648, run Z3) and release 1.0 (bd8f1c7, run Q)
+  are declared and none is signed off. Release 1.2's sign-off release run fails on the control
+  mutants and the record.
+- Release 1.2 was not built by one `make signoff` at one commit: run AA's clean clone was brought
+  from 6610e5e to 7eadd03, 25680f2 and 396a2b9 as flow faults were fixed, and make went on from the
+  stage that each fix changed (`runs/closure_AA.rst`).
 - The architecture asks that every input be read. `ahb_hwdata[31:8]` and `ahb_htrans[0]` are not,
   because no register has a field above bit 7 and a zero-wait-state slave treats SEQ like NONSEQ;
   they are listed with that reason for the structure check.
-- CI takes about 21 minutes (1,284 s on a clean clone of a05cf7e) against the aim of 20; global
-  placement and its tie-cell check are most of it.
+- CI met the aim of 20 minutes once (1,115 s at e486634, on three cores) and missed it in the two
+  trials before (1,284 s at a05cf7e, 1,279 s at a597a41).
 - The Liberty models carry no derate; the top level applies its own (`doc/integration.rst`).
-- The block is 2.9 times the cell estimate, 2.7 in logic cells (`runs/synthesis_size.rst`).
+- The block is 2.9 times the cell estimate, 2.7 in logic cells (`runs/synthesis_size.rst`; run AA's
+  synthesis).
 
 ## Use
 
@@ -166,10 +170,10 @@ It runs the model's tests, checks the generated cases and tables, the unit bench
 comparison and the saturation check among them), the four-state reset check, the clock gating rule,
 `signoff` on the lock, design and bench, mutants and coverage, the flow through chain stitching
 with the floorplan and scan checks, and `signoff --early` on the stitched database. The checks run
-side by side, each with its log in `build/checks/`. A trial on a clean clone of a05cf7e (the commits
-after it change documents only) with an empty HOME passed all twelve checks in 1,284 s (21 min
-24 s), with a single-threaded KLayout job beside it for its first seven minutes; global placement,
-with its tie-cell check, is most of it, and the aim of 20 minutes is not met.
+side by side, each with its log in `build/checks/`. A trial of `.ci/run` on a clean clone of e486634
+with an empty HOME, pinned to three cores while a layout run held the other twelve, passed all
+twelve checks in 1,115 s (18 min 35 s); the mutants are most of it. The commits after e486634 change
+the flow's routed stages (which CI does not run) and documents.
 
 Other targets: `make place` (through detailed placement with reports, picture and checks),
 `make cts`, `make global-route`, `make route` (the router's first pass), `make eco` (timing,
