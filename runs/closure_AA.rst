@@ -173,11 +173,94 @@ typical 1.571 ns, fast 2.272 ns; hold 0.10016 ns (func, fast); recovery 1.316 ns
 electrical 19 of 19; clocks 16 of 16 (sign-off's tree slew 44.2 ps at typical against 150 ps, at
 the registers' clock pins); IR drop VSS 0.512% and VDD 0.382%; 89.54 mW on the workload at typical;
 54.4% of the core; 0 router violations; DRC and LVS clean with the kit's SRAMs as black boxes
-(density and the kit's extra rules not run); antenna 0 nets. The lock group found no
-``../shared/lock`` beside the clone and compared nothing. The record group compares with
+(density and the kit's extra rules not run); antenna 0 nets. The lock group was not
+applicable in the clone and compared nothing. The record group compares with
 ``runs/signoff.csv``, run W's record: the new settings link's flops change the endpoints that the
 exceptions reach by two. The mutants' control survivors are 91, 94, 96, 98, 105, 109 and 110, and
 17 (``flushed_1`` stuck at 1) survives in the all-modules draw (``runs/mutants.rst``).
+
+Worst paths
+-----------
+
+From run AA's last ECO, the finished database (``5_5_upsize_func_slow_setup.rpt`` and
+``5_5_upsize_func_fast_hold.rpt``, on its own extraction; the launch clock tree is left out). The
+sign-off release run names the same endpoints (setup 0.006997 ns, hold 0.10016 ns). Setup at
+slow, func::
+
+    Startpoint: u_trellis.gen_lane[1].u_lane.stage1_residual_im[18]$_DFF_PN0_
+    Endpoint: u_trellis.gen_lane[1].u_lane.stage2_combined_re[69]$_DFF_PN0_
+        ...
+         1    0.02    0.09    0.40    3.28 v u_trellis.gen_lane[1].u_lane.stage1_residual_im[18]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+         2    0.13    0.06    0.16    3.44 v rebuffer53217/X (sg13g2_buf_16)
+         4    0.02    0.03    0.17    3.62 v place47303/X (sg13g2_buf_16)
+         1    0.00    0.08    0.08    3.70 ^ _097781_/Y (sg13g2_nor2_2)
+         1    0.01    0.18    0.20    3.89 v _097785_/Y (sg13g2_nand4_1)
+         1    0.02    0.10    0.13    4.02 ^ _097791_/Y (sg13g2_nand2_2)
+         5    0.16    0.08    0.17    4.19 ^ place44433/X (sg13g2_buf_16)
+         3    0.02    0.08    0.21    4.40 ^ rebuffer55419/X (sg13g2_buf_2)
+         3    0.02    0.08    0.18    4.58 ^ place44430/X (sg13g2_buf_2)
+         1    0.00    0.07    0.09    4.67 v _107381_/Y (sg13g2_nand2_1)
+         3    0.01    0.04    0.14    4.81 v place43902/X (sg13g2_buf_4)
+         2    0.02    0.11    0.11    4.92 ^ _107574_/Y (sg13g2_inv_1)
+         4    0.03    0.05    0.16    5.07 ^ place43113/X (sg13g2_buf_8)
+         4    0.05    0.10    0.19    5.27 ^ place43112/X (sg13g2_buf_4)
+         1    0.01    0.12    0.13    5.40 v _114812_/Y (sg13g2_a22oi_1)
+         2    0.02    0.33    0.32    5.71 ^ _114813_/Y (sg13g2_xnor2_1)
+         2    0.01    0.12    0.18    5.90 v _114820_/Y (sg13g2_nand2_1)
+         1    0.00    0.04    0.15    6.04 v place40562/X (sg13g2_buf_1)
+         1    0.01    0.07    0.08    6.12 ^ _115134_/Y (sg13g2_nand2_1)
+         2    0.01    0.19    0.25    6.38 ^ _115135_/X (sg13g2_xor2_1)
+         2    0.02    0.24    0.30    6.67 ^ _115330_/Y (sg13g2_xnor2_1)
+         2    0.01    0.10    0.18    6.85 v _115362_/Y (sg13g2_nand2_2)
+         1    0.01    0.06    0.10    6.95 ^ _115549_/Y (sg13g2_nand2_1)
+         1    0.03    0.39    0.40    7.34 ^ _115550_/X (sg13g2_xor2_1)
+         3    0.05    0.07    0.27    7.62 ^ place37200/X (sg13g2_buf_8)
+         3    0.02    0.07    0.18    7.80 ^ _115589_/Y (sg13g2_nand2b_2)
+         2    0.01    0.09    0.12    7.91 v _115591_/Y (sg13g2_nand2_1)
+         3    0.01    0.09    0.11    8.03 ^ _115668_/Y (sg13g2_nand2_1)
+         1    0.01    0.14    0.17    8.19 v _115671_/Y (sg13g2_nand3_1)
+         2    0.02    0.09    0.13    8.32 ^ _115672_/Y (sg13g2_nand2_2)
+         3    0.01    0.10    0.13    8.45 v _115714_/Y (sg13g2_nand2_2)
+         1    0.01    0.06    0.10    8.54 ^ _115740_/Y (sg13g2_nand2_1)
+         2    0.02    0.19    0.21    8.75 v _115741_/Y (sg13g2_nand2b_1)
+         3    0.01    0.15    0.18    8.93 ^ _115829_/Y (sg13g2_nand3_1)
+         1    0.00    0.06    0.12    9.05 v _115830_/Y (sg13g2_nand2_1)
+         1    0.01    0.07    0.09    9.14 ^ _115883_/Y (sg13g2_nand2_1)
+         1    0.05    0.25    0.25    9.38 v _115886_/Y (sg13g2_nand2_2)
+         1    0.03    0.05    0.23    9.61 v place34261/X (sg13g2_buf_8)
+                      0.05    0.00    9.62 v u_trellis.gen_lane[1].u_lane.stage2_combined_re[69]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+                                      9.62   data arrival time
+        ...
+                             -0.22    9.82   clock uncertainty
+                              0.15    9.97   clock reconvergence pessimism
+                             -0.35    9.62   library setup time
+                                      9.62   data required time
+    -----------------------------------------------------------------------------
+                                      9.62   data required time
+                                     -9.62   data arrival time
+    -----------------------------------------------------------------------------
+                                      0.01   slack (MET)
+
+Hold at fast, func::
+
+    Startpoint: g_im[15]$_DFFE_PN0P_
+    Endpoint: u_trellis.gen_lane[0].u_lane.tap_im[15]$_DFFE_PN0P_
+        ...
+         3    0.01    0.05    0.14    1.28 ^ g_im[15]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+         1    0.01    0.03    0.04    1.32 v _151906_/Y (sg13g2_nor2_1)
+         1    0.00    0.02    0.06    1.38 ^ _151909_/Y (sg13g2_o21ai_1)
+                      0.02    0.00    1.38 ^ u_trellis.gen_lane[0].u_lane.tap_im[15]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_2)
+                                      1.38   data arrival time
+        ...
+                              0.05    1.41   clock uncertainty
+                             -0.03    1.38   clock reconvergence pessimism
+                             -0.10    1.28   library hold time
+                                      1.28   data required time
+    -----------------------------------------------------------------------------
+                                      1.28   data required time
+                                     -1.38   data arrival time
+    -----------------------------------------------------------------------------
+                                      0.10   slack (MET)
 
 Where it stands
 ---------------
