@@ -218,7 +218,7 @@ CLOCK_ROUTE := $(BUILD)/5_6_clock_route.odb
 .PHONY: clock-route
 clock-route: $(CLOCK_ROUTE)
 $(eval $(call stamp,clock_route,$(UPSIZE) $(BUILD)/5_5_upsize.spef $(FINISH_COMMON) $(SHIFT_SDC) flow/eco_settings.tcl \
-  flow/scripts/clock_route.tcl flow/scripts/report_mode.tcl))
+  flow/scripts/nets.tcl flow/scripts/clock_route.tcl flow/scripts/report_mode.tcl))
 $(CLOCK_ROUTE): $(STAMPS)/clock_route.sha
 	$(call run,5_6_clock_route,$(OPENROAD) flow/scripts/clock_route.tcl)
 	@grep -E "^clock_route|^antenna round" $(LOGS)/5_6_clock_route.log
@@ -226,8 +226,24 @@ $(CLOCK_ROUTE): $(STAMPS)/clock_route.sha
 	$(call routed_reports,5_6_clock_route)
 	@grep -c VIOLATED $(BUILD)/reports/5_6_clock_route_*_electrical.rpt || true
 
-# the finished layout is the clock routing stage's, unless a run names another database
-FINAL_INPUT ?= $(CLOCK_ROUTE)
+# the timing repair after the clock routing stage, on that stage's extraction: the useful skew is
+# decided again on the routed tree, within its spread
+$(BUILD)/5_6_clock_route.spef: $(CLOCK_ROUTE)
+	@test -f $@
+CLOCK_REPAIR := $(BUILD)/5_7_clock_repair.odb
+.PHONY: clock-repair
+clock-repair: $(CLOCK_REPAIR)
+$(eval $(call stamp,clock_repair,$(CLOCK_ROUTE) $(BUILD)/5_6_clock_route.spef $(FINISH_COMMON) $(SHIFT_SDC) \
+  flow/eco_settings.tcl flow/scripts/nets.tcl flow/scripts/clock_repair.tcl flow/scripts/report_mode.tcl))
+$(CLOCK_REPAIR): $(STAMPS)/clock_repair.sha
+	$(call run,5_7_clock_repair,$(OPENROAD) flow/scripts/clock_repair.tcl)
+	@grep -E "^clock_repair|^antenna round" $(LOGS)/5_7_clock_repair.log
+	$(call slice_check,5_7_clock_repair)
+	$(call routed_reports,5_7_clock_repair)
+	@grep -c VIOLATED $(BUILD)/reports/5_7_clock_repair_*_electrical.rpt || true
+
+# the finished layout is the repair's after the clock routing stage, unless a run names another database
+FINAL_INPUT ?= $(CLOCK_REPAIR)
 export FINAL_INPUT
 $(eval $(call stamp,final,$(FINAL_INPUT) $(FINISH_COMMON) flow/scripts/finish.tcl))
 $(FINAL): $(STAMPS)/final.sha

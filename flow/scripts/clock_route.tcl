@@ -4,6 +4,7 @@ source flow/clock_settings.tcl
 source flow/route_settings.tcl
 source flow/finish_settings.tcl
 source flow/eco_settings.tcl
+source flow/scripts/nets.tcl
 open_routed $build/5_5_upsize.odb
 read_corner_spefs $build/5_5_upsize.spef
 report_worst_slack -max
@@ -112,35 +113,6 @@ proc pin_distance {from to} {
   set b [$to getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [expr {(abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter])) / double($dbu)}]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc connected_inputs {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs $iterm
-    }
-  }
-  return $inputs
 }
 
 # the input net of a slow net's buffer, and the loads moved onto it
