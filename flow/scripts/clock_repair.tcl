@@ -11,8 +11,11 @@ source flow/scripts/nets.tcl
 # stage routes long and detoured tree nets again, which moves register arrivals (run AA: setup from
 # 0.007 to -0.168 ns at slow, hold from 0.100 to 0.013 ns at fast). This stage leaves the routed tree
 # as it is, apart from the useful-skew chains of the last repair, and repairs the data paths on it
-# failing endpoints whose paths are searched for chained repair buffers
+# failing endpoints whose paths are searched for chained repair buffers and slow single-size cells,
+# the output slew past which such a cell gets a buffer, and that buffer
 set clock_repair_max_endpoints 200
+set single_drive_slew 0.4
+set single_drive_buffer sg13g2_buf_8
 
 open_routed $build/5_6_clock_route.odb
 set block [ord::get_db_block]
@@ -160,6 +163,60 @@ report_worst_slack -max
 report_tns
 set upsized [upsize_slow_path_cells $skew_margin 0.4 200]
 puts "clock_repair: $upsized cells on failing paths take a larger size"
+estimate_parasitics -placement
+read_corner_spefs $build/5_6_clock_route.spef
+report_worst_slack -max
+report_tns
+
+# a cell on a failing path whose output slews past the bound and that has no larger size of its
+# family (the kit's xnor2, xor2, o21ai and a few more come in one size) gets a buffer beside it for
+# the whole net. The setup repair's own buffering failed on such drivers on run AA's routed tree
+# (RSZ-0075 on lane 1's stage 2 xnor2_1 gates, 0.43 to 0.58 ns of slew)
+set largest [dict create]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(sg13g2_.*)_([0-9]+)$} [$master getName] -> family size]
+        && (![dict exists $largest $family] || $size > [dict get $largest $family])} {
+      dict set largest $family $size
+    }
+  }
+}
+set slow_outputs {}
+foreach path [find_timing_paths -path_delay max -group_path_count $clock_repair_max_endpoints \
+                -endpoint_path_count 1 -slack_max $skew_margin] {
+  foreach point [get_property $path points] {
+    lappend slow_outputs [get_full_name [get_property $point pin]]
+  }
+}
+set single_buffered 0
+foreach pin_name [lsort -unique $slow_outputs] {
+  set pin [get_pins $pin_name]
+  if {[get_property $pin direction] ne "output"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew <= $single_drive_slew} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set master [get_property [get_lib_cells -of_objects $cell] name]
+  if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> family size] || $size < [dict get $largest $family]
+      || [regexp {^sg13g2_(buf|inv|dlygate.*|.*lgcp|sdfrbp.*|dfrbp.*)$} $family]} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $single_drive_buffer -net [$net getName] \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name clock_repair_drive_$single_buffered -net_name clock_repair_drive_net_$single_buffered
+  puts [format "clock_repair: %s (%s) at %.3f ns buffered" $pin_name $master $slew]
+  incr single_buffered
+}
+puts "clock_repair: $single_buffered single-size outputs on failing paths buffered"
 estimate_parasitics -placement
 read_corner_spefs $build/5_6_clock_route.spef
 report_worst_slack -max
