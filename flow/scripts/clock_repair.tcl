@@ -137,26 +137,20 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
 }
-set repair_command {repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+# the setup repair sizes cells only. With buffering it strung twelve sg13g2_buf_1 of one fanout again
+# on lane 1's stage 1 to stage 2 path, just after their chain had been taken out (run AB), where the
+# placement estimate read -0.01 ns and the extraction after routing -0.27 ns; its buffering also
+# failed or stopped on nets whose global routes it could not rebuild (RSZ-0075, RSZ-0074). A stop is
+# reported, and the repair runs once more on a fresh estimate
+set repair_command {repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering \
   -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization -max_iterations $eco_max_iterations}
-# the setup repair can stop where a net's global route cannot be rebuilt (RSZ-0074, as in the routed
-# repair); it then runs again on the placement estimate, and at last by sizing alone
 if {[catch $repair_command message]} {
   puts "clock_repair: setup repair stopped: $message"
   estimate_parasitics -placement
   read_corner_spefs $build/5_6_clock_route.spef
   report_worst_slack -max
   if {[catch $repair_command message]} {
-    puts "clock_repair: setup repair on the placement estimate stopped: $message"
-    estimate_parasitics -placement
-    read_corner_spefs $build/5_6_clock_route.spef
-    if {[catch "$repair_command -skip_buffering" message]} {
-      puts "clock_repair: setup repair by sizing stopped: $message"
-    } else {
-      puts "clock_repair: setup repair by sizing ended"
-    }
-  } else {
-    puts "clock_repair: setup repair on the placement estimate ended"
+    puts "clock_repair: setup repair stopped again: $message"
   }
 }
 report_worst_slack -max
