@@ -852,6 +852,22 @@ are built as follows.
        Metal5 slews near the typical and fast limits, which scale with the cells' speed and not with
        the wire's. On a net chosen for its slew, a load that stands over 100 µm nearer the driver's
        own driver moves onto the driver's input net, within the fanout limit
+   * - Repair after clock routing
+     - On the clock routing stage's extraction, the last repair's skew chains go, and every
+       repair buffer on a failing path whose only load is another buffer goes. The data paths are
+       then repaired (electrical, setup, the same resizing of slow cells, and a buffer for a cell
+       that slews past 0.4 ns on a failing path and has no larger size), and a register that still
+       misses setup takes sg13g2_buf_2 on its clock pin one at a time, each kept only while the
+       register's clock arrives no later than the latest arrival among the other registers of
+       ``core_clk``, late at slow and early at fast, its setup slack gains, its outgoing paths keep
+       0.05 ns and its data input's hold keeps 0.05 ns or loses nothing; hold repair comes last. The
+       useful skew so widens no spread of the routed tree. The setup repair sizes cells only
+   * - Closing ECO
+     - On the extraction of the repair after clock routing, the endpoints within 0.05 ns of failing
+       are repaired by sizing, by a larger size for every cell on their paths that slews past
+       0.3 ns, by an sg13g2_buf_8 after a single-size cell that slews past 0.3 ns, kept only where
+       the slack through the cell gains, and by the same bounded useful skew; hold repair comes
+       last. This stage gives the finished layout
 
 The tree builder places each clock gate at its sinks, but it balances the gated trees against the
 ungated one by whole levels, and the register arrivals of run Q's tree spread over 0.64 ns at slow

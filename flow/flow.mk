@@ -234,7 +234,8 @@ CLOCK_REPAIR := $(BUILD)/5_7_clock_repair.odb
 .PHONY: clock-repair
 clock-repair: $(CLOCK_REPAIR)
 $(eval $(call stamp,clock_repair,$(CLOCK_ROUTE) $(BUILD)/5_6_clock_route.spef $(FINISH_COMMON) $(SHIFT_SDC) \
-  flow/eco_settings.tcl flow/scripts/nets.tcl flow/scripts/clock_repair.tcl flow/scripts/report_mode.tcl))
+  flow/eco_settings.tcl flow/scripts/nets.tcl flow/scripts/late_repair.tcl flow/scripts/clock_repair.tcl \
+  flow/scripts/report_mode.tcl))
 $(CLOCK_REPAIR): $(STAMPS)/clock_repair.sha
 	$(call run,5_7_clock_repair,$(OPENROAD) flow/scripts/clock_repair.tcl)
 	@grep -E "^clock_repair|^antenna round" $(LOGS)/5_7_clock_repair.log
@@ -242,8 +243,24 @@ $(CLOCK_REPAIR): $(STAMPS)/clock_repair.sha
 	$(call routed_reports,5_7_clock_repair)
 	@grep -c VIOLATED $(BUILD)/reports/5_7_clock_repair_*_electrical.rpt || true
 
-# the finished layout is the repair's after the clock routing stage, unless a run names another database
-FINAL_INPUT ?= $(CLOCK_REPAIR)
+# the closing ECO repairs what still misses on the extraction of the repair after clock routing
+$(BUILD)/5_7_clock_repair.spef: $(CLOCK_REPAIR)
+	@test -f $@
+CLOSING_ECO := $(BUILD)/5_8_closing_eco.odb
+.PHONY: closing-eco
+closing-eco: $(CLOSING_ECO)
+$(eval $(call stamp,closing_eco,$(CLOCK_REPAIR) $(BUILD)/5_7_clock_repair.spef $(FINISH_COMMON) $(SHIFT_SDC) \
+  flow/eco_settings.tcl flow/scripts/nets.tcl flow/scripts/late_repair.tcl flow/scripts/closing_eco.tcl \
+  flow/scripts/report_mode.tcl))
+$(CLOSING_ECO): $(STAMPS)/closing_eco.sha
+	$(call run,5_8_closing_eco,$(OPENROAD) flow/scripts/closing_eco.tcl)
+	@grep -E "^closing_eco|^antenna round" $(LOGS)/5_8_closing_eco.log
+	$(call slice_check,5_8_closing_eco)
+	$(call routed_reports,5_8_closing_eco)
+	@grep -c VIOLATED $(BUILD)/reports/5_8_closing_eco_*_electrical.rpt || true
+
+# the finished layout is the closing ECO's, unless a run names another database
+FINAL_INPUT ?= $(CLOSING_ECO)
 export FINAL_INPUT
 $(eval $(call stamp,final,$(FINAL_INPUT) $(FINISH_COMMON) flow/scripts/finish.tcl))
 $(FINAL): $(STAMPS)/final.sha

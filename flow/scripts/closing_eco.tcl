@@ -1,0 +1,52 @@
+source flow/scripts/load.tcl
+source flow/scripts/routing.tcl
+source flow/scripts/repair.tcl
+source flow/clock_settings.tcl
+source flow/route_settings.tcl
+source flow/finish_settings.tcl
+source flow/eco_settings.tcl
+source flow/scripts/nets.tcl
+source flow/scripts/late_repair.tcl
+
+# the closing ECO, on the repair after clock routing's own extraction. That repair decides its moves on
+# the placement estimate of the nets that it changes, and the extraction after its routing can read
+# worse than the estimate. Here the endpoints that miss the repair margin on that extraction are
+# repaired by sizing, by a larger size for cells that slew past a lower bound than the earlier stages',
+# by a buffer after a single-size cell that slews past it, kept only where the path gains, and by
+# useful skew within the tree's spread; hold repair comes last. The routed tree stays as it is
+set closing_max_endpoints 200
+set closing_slew 0.3
+set closing_buffer sg13g2_buf_8
+
+open_routed $build/5_7_clock_repair.odb
+set block [ord::get_db_block]
+set before [cell_snapshot]
+set spef $build/5_7_clock_repair.spef
+read_corner_spefs $spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+remove_fillers
+global_route -start_incremental
+estimate_on_extraction $spef
+
+repair_setup_by_sizing closing_eco $spef
+estimate_on_extraction $spef
+puts "closing_eco: [upsize_slow_path_cells $eco_setup_margin $closing_slew $closing_max_endpoints] cells on failing paths take a larger size"
+estimate_on_extraction $spef
+
+buffer_single_size_outputs closing_eco $eco_setup_margin $closing_slew $closing_buffer $closing_max_endpoints 1
+estimate_on_extraction $spef
+
+set rewired [dict create]
+foreach net [bounded_useful_skew closing_eco clock_skew_eco $skew_margin $skew_max_buffers $skew_max_registers \
+               $clock_balance_buffer] {
+  dict set rewired [$net getName] $net
+}
+estimate_on_extraction $spef
+
+repair_electrical_passes closing_eco 3
+repair_hold_all
+
+route_changed 5_8_closing_eco closing_eco $before $rewired
