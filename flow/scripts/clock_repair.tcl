@@ -1,33 +1,20 @@
-source flow/scripts/load.tcl
-source flow/scripts/routing.tcl
-source flow/scripts/repair.tcl
-source flow/clock_settings.tcl
-source flow/route_settings.tcl
-source flow/finish_settings.tcl
-source flow/eco_settings.tcl
-source flow/scripts/nets.tcl
 source flow/scripts/late_repair.tcl
 
 # the timing repair after the clock routing stage, on that stage's own extraction. The clock routing
 # stage routes long and detoured tree nets again, which moves register arrivals (run AA: setup from
 # 0.007 to -0.168 ns at slow, hold from 0.100 to 0.013 ns at fast). This stage leaves the routed tree
-# as it is, apart from the useful-skew chains of the last repair, and repairs the data paths on it
-# failing endpoints whose paths are searched for chained repair buffers and slow single-size cells,
+# as it is, apart from the useful-skew chains of the last repair, and repairs the data paths on it.
+#
+# The failing endpoints whose paths are searched for chained repair buffers and slow single-size cells,
 # the output slew past which such a cell gets a buffer, and that buffer
 set clock_repair_max_endpoints 200
 set single_drive_slew 0.4
 set single_drive_buffer sg13g2_buf_8
 
-open_routed $build/5_6_clock_route.odb
+set spef $build/5_6_clock_route.spef
+open_late_repair $build/5_6_clock_route.odb $spef
 set block [ord::get_db_block]
 set before [cell_snapshot]
-read_corner_spefs $build/5_6_clock_route.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-remove_fillers
-global_route -start_incremental
 
 # the last repair's useful skew goes. It was decided on the tree before the clock routing stage, and
 # on run AA's routed tree the arrivals of core_clk's registers without it spread over 0.268, 0.173 and
@@ -54,7 +41,6 @@ foreach inst [$block getInsts] {
 }
 puts "clock_repair: $skewed registers back on their tree nets, $skew_buffers skew buffers removed"
 
-set spef $build/5_6_clock_route.spef
 estimate_on_extraction $spef
 
 foreach net [collapse_chained_buffers clock_repair $eco_setup_margin $clock_repair_max_endpoints] {

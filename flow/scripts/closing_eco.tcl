@@ -1,11 +1,3 @@
-source flow/scripts/load.tcl
-source flow/scripts/routing.tcl
-source flow/scripts/repair.tcl
-source flow/clock_settings.tcl
-source flow/route_settings.tcl
-source flow/finish_settings.tcl
-source flow/eco_settings.tcl
-source flow/scripts/nets.tcl
 source flow/scripts/late_repair.tcl
 
 # the closing ECO, on the repair after clock routing's own extraction. That repair decides its moves on
@@ -18,17 +10,10 @@ set closing_max_endpoints 200
 set closing_slew 0.3
 set closing_buffer sg13g2_buf_8
 
-open_routed $build/5_7_clock_repair.odb
+set spef $build/5_7_clock_repair.spef
+open_late_repair $build/5_7_clock_repair.odb $spef
 set block [ord::get_db_block]
 set before [cell_snapshot]
-set spef $build/5_7_clock_repair.spef
-read_corner_spefs $spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-remove_fillers
-global_route -start_incremental
 estimate_on_extraction $spef
 
 repair_setup_by_sizing closing_eco $spef

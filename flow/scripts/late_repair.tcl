@@ -1,6 +1,27 @@
 # repairs on the routed tree, for the repair after clock routing and the closing ECO. Each works on
 # the extraction of the stage before it, with the placement estimate for the nets that it changes
 
+source flow/scripts/load.tcl
+source flow/scripts/routing.tcl
+source flow/scripts/repair.tcl
+source flow/clock_settings.tcl
+source flow/route_settings.tcl
+source flow/finish_settings.tcl
+source flow/eco_settings.tcl
+source flow/scripts/nets.tcl
+
+# a routed stage's database and extraction opened for a repair, with its fillers out and the incremental
+# global route started
+proc open_late_repair {database spef} {
+  open_routed $database
+  read_corner_spefs $spef
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  remove_fillers
+  global_route -start_incremental
+}
+
 # the estimate for changed nets and the given extraction for every other net, then the slack
 proc estimate_on_extraction {spef} {
   estimate_parasitics -placement
@@ -88,19 +109,27 @@ proc collapse_chained_buffers {label slack_bound max_endpoints} {
   return $nets
 }
 
-# a buffer that an insertion has just put on a net goes again: its driver's net takes every other pin of
-# the buffer's output net
-proc remove_inserted_buffer {buffer} {
+# a buffer that an insertion has just put on a net goes again. The net that keeps the driver and the
+# loads is the one that the insertion did not name, and its wire goes so that the routers lay it anew
+proc remove_inserted_buffer {buffer new_net_name} {
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      $iterm disconnect
-      $iterm connect $input
-    }
+  if {[$input getName] eq $new_net_name} {
+    set keep $output
+    set drop $input
+  } else {
+    set keep $input
+    set drop $output
   }
   odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
+  foreach iterm [$drop getITerms] {
+    $iterm disconnect
+    $iterm connect $keep
+  }
+  odb::dbNet_destroy $drop
+  if {[$keep getWire] ne "NULL"} {
+    odb::dbWire_destroy [$keep getWire]
+  }
 }
 
 # a cell on a failing path whose output slews past the bound and that has no larger size of its
@@ -149,7 +178,7 @@ proc buffer_single_size_outputs {label slack_bound slew_bound buffer_cell max_en
     if {$guarded && [get_property [get_pins $pin_name] slack_max] <= $slack} {
       puts [format "%s: %s (%s) at %.3f ns: a buffer gains nothing (%.3f ns), removed" $label $pin_name $master \
               $slew [get_property [get_pins $pin_name] slack_max]]
-      remove_inserted_buffer [$block findInst ${label}_drive_$count]
+      remove_inserted_buffer [$block findInst ${label}_drive_$count] ${label}_drive_net_$count
       continue
     }
     puts [format "%s: %s (%s) at %.3f ns buffered" $label $pin_name $master $slew]
