@@ -96,7 +96,8 @@ $(CLOCK_REPORTS): clock-report-%: $(FINAL)
 	$(call run,$(ROUTED_STAGE)_clocks_$*,STAGE=$(ROUTED_STAGE) CORNER=$* SPEF=$(BUILD)/$(ROUTED_STAGE).spef $(OPENROAD) flow/scripts/report_clocks.tcl)
 
 # each routed check is a target of its own, so that make -k runs every one and names each that fails
-ROUTED_CHECKS := routed-floorplan routed-slices routed-scan routed-shift routed-exceptions xcheck $(CLOCK_REPORTS)
+ROUTED_CHECKS := routed-floorplan routed-slices routed-scan routed-shift routed-exceptions routed-diodes routed-antenna \
+  xcheck $(CLOCK_REPORTS)
 .PHONY: $(ROUTED_CHECKS)
 routed-checks: $(ROUTED_CHECKS)
 routed-floorplan: $(GDS)
@@ -112,6 +113,28 @@ routed-exceptions: $(GDS)
 	$(call run,$(ROUTED_STAGE)_exceptions_func,MODE=func STAGE=$(ROUTED_STAGE) $(OPENROAD) flow/scripts/report_exceptions.tcl)
 	$(call run,$(ROUTED_STAGE)_exceptions_shift,MODE=shift STAGE=$(ROUTED_STAGE) $(OPENROAD) flow/scripts/report_exceptions.tcl)
 	@tail -n 1 $(LOGS)/$(ROUTED_STAGE)_exceptions_func.log $(LOGS)/$(ROUTED_STAGE)_exceptions_shift.log
+
+# the diode beside each SRAM pin and each gate that an SRAM drives, on the finished layout's database
+routed-diodes: $(GDS)
+	$(MAKE) --no-print-directory check-diodes STAGE=$(ROUTED_STAGE)
+# the antenna rules on the GDS, with the metal and gates inside the SRAMs, by a copy of the kit's deck
+# in which a driver or diode protects a gate only from the layer that joins it (antenna_deck.sh). The
+# copy must first flag the probe's bare gate and pass its protected one. It takes about half an hour
+ANTENNA := $(BUILD)/antenna
+routed-antenna: $(GDS)
+	mkdir -p $(ANTENNA)
+	flow/scripts/antenna_deck.sh $(ANTENNA)/strict.drc
+	$(PYTHON_EXE) tests/antenna/probe.py $(ANTENNA)
+	for probe in bad good; do \
+	  klayout -b -r $(ANTENNA)/strict.drc -rd input=$(ANTENNA)/probe_$$probe.gds -rd topcell=probe \
+	    -rd report=$(ANTENNA)/probe_$$probe.lyrdb -rd threads=2 > $(ANTENNA)/probe_$$probe.log 2>&1 || exit 1; \
+	done
+	! python3 flow/scripts/antenna_report.py $(ANTENNA)/probe_bad.lyrdb > $(ANTENNA)/probe_bad.txt
+	python3 flow/scripts/antenna_report.py $(ANTENNA)/probe_good.lyrdb > $(ANTENNA)/probe_good.txt
+	$(call run,$(ROUTED_STAGE)_antenna,klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(GDS)) \
+	  -rd topcell=silverbell_eq -rd report=$(abspath $(ANTENNA))/silverbell_eq.lyrdb -rd threads=$(THREADS))
+	python3 flow/scripts/antenna_report.py $(ANTENNA)/silverbell_eq.lyrdb > $(BUILD)/reports/$(ROUTED_STAGE)_antenna.txt; \
+	  status=$$?; tail -n 20 $(BUILD)/reports/$(ROUTED_STAGE)_antenna.txt; exit $$status
 
 # the routed area, and the outline at which it fills the frozen share of the core
 .PHONY: outline

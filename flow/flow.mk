@@ -108,6 +108,10 @@ check-slices: $(BUILD)/$(STAGE).odb
 	@tail -n 2 $(LOGS)/$(STAGE)_check_slices.log
 scan-shift: $(BUILD)/$(STAGE).odb
 	python3 tests/scan/run_shift.py $(BUILD) $(STAGE)
+# the diode check beside the SRAMs' pins on a stage's database, for example make check-diodes STAGE=5_8_closing_eco
+.PHONY: check-diodes
+check-diodes: $(BUILD)/$(STAGE).odb
+	$(call diode_check,$(STAGE))
 
 .DELETE_ON_ERROR:
 
@@ -137,9 +141,19 @@ route: $(ROUTE)
 final: $(FINAL)
 gds: $(GDS)
 
-$(eval $(call stamp,global_route,$(CTS) $(ROUTE_COMMON) flow/scripts/routing.tcl flow/scripts/global_route.tcl flow/scripts/congestion_summary.py))
+# the diode check beside the SRAMs' pins on a stage's database; the stage fails with it
+# $(call diode_check,STAGE)
+define diode_check
+	$(call run,$(1)_check_diodes,STAGE=$(1) $(OPENROAD) flow/scripts/check_macro_diodes.tcl)
+	@tail -n 3 $(LOGS)/$(1)_check_diodes.log
+endef
+MACRO_DIODES := flow/scripts/ties.tcl flow/scripts/macro_diodes.tcl
+
+$(eval $(call stamp,global_route,$(CTS) $(ROUTE_COMMON) $(MACRO_DIODES) flow/scripts/routing.tcl flow/scripts/global_route.tcl \
+  flow/scripts/congestion_summary.py))
 $(GLOBAL_ROUTE): $(STAMPS)/global_route.sha
 	$(call run,5_1_global_route,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/global_route.tcl)
+	$(call diode_check,5_1_global_route)
 	python3 flow/scripts/congestion_summary.py $(BUILD)/reports/5_1_congestion.csv > $(BUILD)/reports/5_1_congestion.txt
 	@head -4 $(BUILD)/reports/5_1_congestion.txt
 	@grep -E "^worst slack|^tns|^Design area" $(LOGS)/5_1_global_route.log
@@ -251,11 +265,12 @@ CLOSING_ECO := $(BUILD)/5_8_closing_eco.odb
 closing-eco: $(CLOSING_ECO)
 $(eval $(call stamp,closing_eco,$(CLOCK_REPAIR) $(BUILD)/5_7_clock_repair.spef $(FINISH_COMMON) $(SHIFT_SDC) \
   flow/eco_settings.tcl flow/scripts/nets.tcl flow/scripts/late_repair.tcl flow/scripts/closing_eco.tcl \
-  flow/scripts/report_mode.tcl))
+  $(MACRO_DIODES) flow/scripts/report_mode.tcl))
 $(CLOSING_ECO): $(STAMPS)/closing_eco.sha
 	$(call run,5_8_closing_eco,$(OPENROAD) flow/scripts/closing_eco.tcl)
 	@grep -E "^closing_eco|^antenna round" $(LOGS)/5_8_closing_eco.log
 	$(call slice_check,5_8_closing_eco)
+	$(call diode_check,5_8_closing_eco)
 	$(call routed_reports,5_8_closing_eco)
 	@grep -c VIOLATED $(BUILD)/reports/5_8_closing_eco_*_electrical.rpt || true
 

@@ -1,4 +1,6 @@
 source flow/scripts/late_repair.tcl
+source flow/scripts/ties.tcl
+source flow/scripts/macro_diodes.tcl
 
 # the closing ECO, on the repair after clock routing's own extraction. That repair decides its moves on
 # the placement estimate of the nets that it changes, and the extraction after its routing can read
@@ -33,5 +35,8 @@ estimate_on_extraction $spef
 
 repair_electrical_passes closing_eco 3
 repair_hold_all
+
+# a diode for each SRAM pin, and each gate that an SRAM drives, that a repair has parted from its diode
+puts "closing_eco: [add_macro_diodes closing_eco [list legalize_changed $before]] macro diodes placed"
 
 route_changed 5_8_closing_eco closing_eco $before $rewired

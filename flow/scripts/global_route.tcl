@@ -3,6 +3,8 @@ source flow/scripts/repair.tcl
 source flow/scripts/routing.tcl
 source flow/clock_settings.tcl
 source flow/route_settings.tcl
+source flow/scripts/ties.tcl
+source flow/scripts/macro_diodes.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_constraints $sdc_flow
@@ -11,6 +13,10 @@ set_routing_layers -signal $min_routing_layer-$route_top_layer -clock $clock_min
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# diodes beside the SRAMs' pins, then global_connect for the new cells' supplies
+add_macro_diodes global_route detailed_placement
+global_connect
 
 # route, then repair on the routes' parasitics
 global_route -congestion_report_file $build/reports/5_1_congestion_first.rpt -allow_congestion
@@ -30,6 +36,8 @@ repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $repair_ma
 report_worst_slack -max
 report_tns
 repair_hold_with_scan
+# a repair buffer between an SRAM and a gate leaves that gate without its diode
+add_macro_diodes global_route detailed_placement
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion
 
