@@ -8,7 +8,7 @@ YOSYS := yosys
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 COMMON := flow/settings.tcl flow/scripts/load.tcl flow/scripts/corner.tcl flow/sdc/silverbell_eq_func.sdc
-PLACE_COMMON := $(COMMON) flow/place_settings.tcl flow/scripts/sram_nets.tcl flow/scripts/ties.tcl
+PLACE_COMMON := $(COMMON) flow/place_settings.tcl flow/scripts/sram_nets.tcl flow/scripts/ties.tcl flow/scripts/macro_diodes.tcl
 # the shift constraints are read only by the mode reports, which list them among their own inputs
 SHIFT_SDC := flow/sdc/silverbell_eq_shift.sdc
 SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)

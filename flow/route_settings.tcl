@@ -7,11 +7,6 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 20
-# diodes beside the SRAMs' pins (macro_diodes.tcl): an SRAM input's diode or tie cell stands within this
-# margin beyond the halo from its pin, as the tie cells do, and a gate that an SRAM output drives has its
-# diode within the distance of its pin (Manhattan distances, um)
-set macro_diode_margin 20
-set gate_diode_distance 15
 
 # extraction reads setup better than the global routes (runs H2 and M), so the repair on the global
 # routes keeps a small margin only. Each of its moves routes the changed nets again, about two moves a

@@ -32,6 +32,12 @@ set keep_registers {u_trellis.u_control.point_energy}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+# antenna diodes beside the SRAMs' pins (macro_diodes.tcl): an SRAM input's diode or tie cell stands
+# within this margin beyond the halo from its pin, as the tie cells do, and a gate that an SRAM output
+# drives has its diode within the distance of its pin (Manhattan distances, um)
+set macro_diode sg13g2_antennanp
+set macro_diode_margin 20
+set gate_diode_distance 15
 
 # floorplan
 set site CoreSite

@@ -1,6 +1,5 @@
 # the macro diode check on a stage's database, for example make check-diodes STAGE=5_8_closing_eco
 source flow/scripts/load.tcl
-source flow/route_settings.tcl
 source flow/scripts/ties.tcl
 source flow/scripts/macro_diodes.tcl
 set stage $::env(STAGE)

@@ -3,6 +3,7 @@ source flow/place_settings.tcl
 source flow/scripts/sram_nets.tcl
 source flow/scripts/ties.tcl
 source flow/scripts/repair.tcl
+source flow/scripts/macro_diodes.tcl
 read_db $::env(PLACE_INPUT)
 read_constraints $sdc_flow
 set_corner_rc
@@ -13,6 +14,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach tie [macro_ties] {
   [lindex $tie 0] setPlacementStatus FIRM
 }
+# antenna diodes beside the SRAMs' pins, placed now and legalized with the repairs' cells below
+puts "place: [place_macro_diodes] macro diodes placed"
 estimate_parasitics -placement
 
 # port buffers
@@ -56,9 +59,13 @@ repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_ut
 strip_rebuffer_chains $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
+# a diode for each pin that legalization pushed past its limit or a repair parted from its own
+add_macro_diodes place detailed_placement
+global_connect
 check_placement -verbose
 report_sram_crossings $build/reports/3_place_sram_crossings.rpt
 check_macro_ties $macro_halo $tie_margin $build/reports/3_place_macro_ties.rpt
+check_macro_diodes $build/reports/3_place_macro_diodes.rpt
 
 estimate_parasitics -placement
 require_clean_setup $build/reports/3_place_check_setup.rpt

@@ -14,7 +14,8 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# diodes beside the SRAMs' pins, then global_connect for the new cells' supplies
+# a diode for each pin that the tree's repairs parted from its own, then global_connect for the new
+# cells' supplies
 add_macro_diodes global_route detailed_placement
 global_connect
 

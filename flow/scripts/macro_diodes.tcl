@@ -2,7 +2,10 @@
 # of the metal inside it, so the router's antenna check cannot see the whole antenna of a net that
 # crosses an SRAM's edge, and a new route moves such faults from net to net. Every SRAM input and every
 # gate that an SRAM output drives therefore gets a protection diode beside it, joined by the short wire
-# beside the pin, before global routing and again before the closing ECO's routing.
+# beside the pin. The diodes are placed in detailed placement, where the global placement leaves room
+# beside the pins, and held there like the tie cells: placed after the tree, 864 diodes took up to
+# 355 um of legalization in the crowded SRAM channels (run AD's first global route). The repair on the
+# global routes and the closing ECO give a diode to a pin that a repair has parted from its own.
 #
 # A tie cell counts as an SRAM input's diode: it stands beside the pin (check_macro_ties) and its
 # output diffusion (0.30 um2 for sg13g2_tielo, 0.39 um2 for sg13g2_tiehi in the kit's LEF) is larger
@@ -11,7 +14,7 @@
 # the pins that need a diode beside them: a list of {iterm kind}, where kind is "input" for an SRAM
 # input and "gate" for a standard cell input that an SRAM output drives
 proc macro_diode_pins {} {
-  global antenna_diode
+  global macro_diode
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -27,7 +30,7 @@ proc macro_diode_pins {} {
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
           set master [[$load getInst] getMaster]
-          if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $antenna_diode} {
+          if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $macro_diode} {
             lappend pins [list $load gate]
           }
         }
@@ -45,12 +48,12 @@ proc iterm_centre {iterm} {
 # the Manhattan distance, in database units, from the pin to the nearest diode on its net (for an SRAM
 # input, a tie cell that drives the net counts too), or -1 where the net has none
 proc nearest_diode {iterm kind} {
-  global antenna_diode tie_high tie_low
+  global macro_diode tie_high tie_low
   lassign [iterm_centre $iterm] x y
   set nearest -1
   foreach other [[$iterm getNet] getITerms] {
     set name [[[$other getInst] getMaster] getName]
-    if {!($name eq $antenna_diode ||
+    if {!($name eq $macro_diode ||
           ($kind eq "input" && [$other isOutputSignal] && $name in [list [lindex $tie_high 0] [lindex $tie_low 0]]))} {
       continue
     }
@@ -77,10 +80,10 @@ proc diode_limit {kind} {
 # input's beside its pin one row beyond the halo, as its tie cells are, and a gate's over the gate.
 # Returns the number placed
 proc place_macro_diodes {} {
-  global antenna_diode macro_halo
+  global macro_diode macro_halo
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $antenna_diode]
+  set master [[ord::get_db] findMaster $macro_diode]
   set halo [expr {round(($macro_halo + 4.0) * $dbu)}]
   set index 0
   set placed 0
@@ -141,8 +144,9 @@ proc check_macro_diodes {report} {
 }
 
 # diodes placed and legalized until every listed pin has one within its limit: legalization can push a
-# diode past it (4 of 864 on run AD's scan-stitched global placement), and such a pin takes another diode. legalize
-# is the stage's legalization command. Returns the number placed
+# diode past it (4 of 864 on run AD's scan-stitched global placement), and such a pin takes another
+# diode. legalize is the stage's legalization command. The diodes are then held. Returns the number
+# placed
 proc add_macro_diodes {label legalize} {
   set total 0
   for {set round 1} {$round <= 3} {incr round} {
@@ -154,5 +158,18 @@ proc add_macro_diodes {label legalize} {
     incr total $placed
     {*}$legalize
   }
+  puts "$label: [hold_macro_diodes] macro diodes held"
   return $total
+}
+
+# the diodes that this file places, held where legalization put them, as the tie cells are
+proc hold_macro_diodes {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match macro_diode_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+  return $held
 }
