@@ -37,6 +37,6 @@ repair_electrical_passes closing_eco 3
 repair_hold_all
 
 # a diode for each SRAM pin, and each gate that an SRAM drives, that a repair has parted from its diode
-puts "closing_eco: [add_macro_diodes closing_eco [list legalize_changed $before]] macro diodes placed"
+puts "closing_eco: [add_macro_diodes closing_eco all [list legalize_changed $before]] macro diodes placed"
 
 route_changed 5_8_closing_eco closing_eco $before $rewired

@@ -14,8 +14,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach tie [macro_ties] {
   [lindex $tie 0] setPlacementStatus FIRM
 }
-# antenna diodes beside the SRAMs' pins, placed now and legalized with the repairs' cells below
-puts "place: [place_macro_diodes] macro diodes placed"
+# antenna diodes beside the SRAMs' pins, held there; the legalization below moves other cells off them
+puts "place: [place_macro_diodes held] macro diodes placed"
 estimate_parasitics -placement
 
 # port buffers
@@ -60,7 +60,7 @@ strip_rebuffer_chains $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
 detailed_placement
 # a diode for each pin that legalization pushed past its limit or a repair parted from its own
-add_macro_diodes place detailed_placement
+add_macro_diodes place held detailed_placement
 global_connect
 check_placement -verbose
 report_sram_crossings $build/reports/3_place_sram_crossings.rpt

@@ -16,7 +16,7 @@ foreach {layer adjustment} $layer_adjustments {
 
 # a diode for each pin that the tree's repairs parted from its own, then global_connect for the new
 # cells' supplies
-add_macro_diodes global_route detailed_placement
+add_macro_diodes global_route held detailed_placement
 global_connect
 
 # route, then repair on the routes' parasitics
@@ -38,7 +38,7 @@ report_worst_slack -max
 report_tns
 repair_hold_with_scan
 # a repair buffer between an SRAM and a gate leaves that gate without its diode
-add_macro_diodes global_route detailed_placement
+add_macro_diodes global_route held detailed_placement
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion
 

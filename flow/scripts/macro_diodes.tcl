@@ -2,10 +2,9 @@
 # of the metal inside it, so the router's antenna check cannot see the whole antenna of a net that
 # crosses an SRAM's edge, and a new route moves such faults from net to net. Every SRAM input and every
 # gate that an SRAM output drives therefore gets a protection diode beside it, joined by the short wire
-# beside the pin. The diodes are placed in detailed placement, where the global placement leaves room
-# beside the pins, and held there like the tie cells: placed after the tree, 864 diodes took up to
-# 355 um of legalization in the crowded SRAM channels (run AD's first global route). The repair on the
-# global routes and the closing ECO give a diode to a pin that a repair has parted from its own.
+# beside the pin. The diodes are placed in detailed placement and held there, as the tie cells are; the
+# repair on the global routes and the closing ECO give a diode to a pin that a repair has parted from
+# its own.
 #
 # A tie cell counts as an SRAM input's diode: it stands beside the pin (check_macro_ties) and its
 # output diffusion (0.30 um2 for sg13g2_tielo, 0.39 um2 for sg13g2_tiehi in the kit's LEF) is larger
@@ -76,35 +75,139 @@ proc diode_limit {kind} {
   return [expr {round($gate_diode_distance * $dbu)}]
 }
 
-# a diode for each listed pin that has none within its limit, placed ahead of legalization: an SRAM
-# input's beside its pin one row beyond the halo, as its tie cells are, and a gate's over the gate.
-# Returns the number placed
-proc place_macro_diodes {} {
+# the rows as lists of {y x0 site_width site_count orient}, and the placement blockages' boxes
+proc placement_rows {} {
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] x0 y
+    lappend rows [list $y $x0 [[$row getSite] getWidth] [$row getSiteCount] [$row getOrient]]
+  }
+  return $rows
+}
+
+# the sites that a new diode may not take, as a dict of "y x" keys: those under a cell that legalization
+# will not move (held, locked or fixed), or under any placed cell where obstacles is "all"
+proc taken_sites {obstacles site_width} {
+  set taken [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set status [$inst getPlacementStatus]
+    if {[[$inst getMaster] isBlock] || $status in {NONE UNPLACED} || ($status eq "PLACED" && $obstacles ne "all")} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+      dict set taken "[$box yMin] $x" 1
+    }
+  }
+  return $taken
+}
+
+# the free legal position for a diode nearest to the point, within limit (Manhattan, from the diode's
+# centre), as {x y orient}, or {} where there is none
+proc free_diode_site {rows taken blockages master x y limit} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set best {}
+  set best_distance [expr {$limit + 1}]
+  foreach row $rows {
+    lassign $row row_y x0 site_width site_count orient
+    set dy [expr {abs($row_y + $height / 2 - $y)}]
+    if {$dy >= $best_distance} {
+      continue
+    }
+    set sites [expr {($width + $site_width - 1) / $site_width}]
+    set nearest [expr {round(double($x - $width / 2 - $x0) / $site_width)}]
+    for {set step 0} {$step <= 2 * $site_count} {incr step} {
+      set k [expr {$nearest + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+      set left [expr {$x0 + $k * $site_width}]
+      # steps alternate left and right, so none beyond this one can come nearer than this bound
+      if {$dy + ($step / 2 - 1) * $site_width >= $best_distance} {
+        break
+      }
+      set distance [expr {$dy + abs($left + $width / 2 - $x)}]
+      if {$k < 0 || $k + $sites > $site_count || $distance >= $best_distance} {
+        continue
+      }
+      set free 1
+      for {set i 0} {$i < $sites} {incr i} {
+        if {[dict exists $taken "$row_y [expr {$left + $i * $site_width}]"]} {
+          set free 0
+          break
+        }
+      }
+      foreach box $blockages {
+        lassign $box bx0 by0 bx1 by1
+        if {$left < $bx1 && $left + $width > $bx0 && $row_y < $by1 && $row_y + $height > $by0} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $left $row_y $orient]
+        set best_distance $distance
+        break
+      }
+    }
+  }
+  return $best
+}
+
+# a diode for each listed pin that has none within its limit, held at the free site nearest to its
+# target: for an SRAM input the point one row beyond the halo facing the pin, where its tie cells
+# stand, and for a gate the pin itself. A site is free of held cells, and of every cell where
+# obstacles is "all"; legalization then moves any other cell off the diode, since the SRAM channels are
+# too crowded for legalization to find a diode a place beside its pin. Returns the number placed
+proc place_macro_diodes {obstacles} {
   global macro_diode macro_halo
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $macro_diode]
   set halo [expr {round(($macro_halo + 4.0) * $dbu)}]
+  set rows [placement_rows]
+  set site_width [lindex $rows 0 2]
+  set taken [taken_sites $obstacles $site_width]
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set index 0
   set placed 0
   foreach pin [macro_diode_pins] {
     lassign $pin iterm kind
     set distance [nearest_diode $iterm $kind]
-    if {$distance >= 0 && $distance <= [diode_limit $kind]} {
+    set limit [diode_limit $kind]
+    if {$distance >= 0 && $distance <= $limit} {
       continue
     }
     if {$kind eq "input"} {
       lassign [tie_site $iterm $halo] x y
+      # within the limit from the pin, not from the point facing it
+      lassign [iterm_centre $iterm] pin_x pin_y
+      set limit [expr {$limit - abs($y - $pin_y) - abs($x - $pin_x)}]
     } else {
       lassign [iterm_centre $iterm] x y
     }
+    set site [free_diode_site $rows $taken $blockages $master $x $y $limit]
+    if {$site eq {}} {
+      # none within the limit: the nearest within 200 um, and the check names the pin
+      set site [free_diode_site $rows $taken $blockages $master $x $y [expr {200 * $dbu}]]
+    }
+    if {$site eq {}} {
+      error "macro diodes: no free site within 200 um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign $site left bottom orient
     while {[$block findInst macro_diode_$index] ne "NULL"} {
       incr index
     }
     set diode [odb::dbInst_create $block $master macro_diode_$index]
-    $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $diode setPlacementStatus PLACED
+    $diode setOrient $orient
+    $diode setLocation $left $bottom
+    $diode setPlacementStatus FIRM
     [$diode findITerm A] connect [$iterm getNet]
+    for {set x $left} {$x < $left + [$master getWidth]} {incr x $site_width} {
+      dict set taken "$bottom $x" 1
+    }
     incr placed
   }
   return $placed
@@ -143,14 +246,13 @@ proc check_macro_diodes {report} {
   }
 }
 
-# diodes placed and legalized until every listed pin has one within its limit: legalization can push a
-# diode past it (4 of 864 on run AD's scan-stitched global placement), and such a pin takes another
-# diode. legalize is the stage's legalization command. The diodes are then held. Returns the number
-# placed
-proc add_macro_diodes {label legalize} {
+# diodes placed, and the other cells legalized, until every listed pin has one within its limit:
+# legalization can move a gate away from its diode. legalize is the stage's legalization command.
+# Returns the number placed
+proc add_macro_diodes {label obstacles legalize} {
   set total 0
   for {set round 1} {$round <= 3} {incr round} {
-    set placed [place_macro_diodes]
+    set placed [place_macro_diodes $obstacles]
     puts "$label: macro diodes round $round, $placed placed"
     if {$placed == 0} {
       break
@@ -158,18 +260,5 @@ proc add_macro_diodes {label legalize} {
     incr total $placed
     {*}$legalize
   }
-  puts "$label: [hold_macro_diodes] macro diodes held"
   return $total
-}
-
-# the diodes that this file places, held where legalization put them, as the tie cells are
-proc hold_macro_diodes {} {
-  set held 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match macro_diode_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      incr held
-    }
-  }
-  return $held
 }
