@@ -14,7 +14,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach tie [macro_ties] {
   [lindex $tie 0] setPlacementStatus FIRM
 }
-# antenna diodes beside the SRAMs' pins, held there; the legalization below moves other cells off them
+# antenna diodes beside the SRAMs' pins but their clock pins, held there; the legalization below moves
+# other cells off them
+set macro_diodes_before_tree 1
 puts "place: [place_macro_diodes held] macro diodes placed"
 estimate_parasitics -placement
 

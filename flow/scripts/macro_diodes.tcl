@@ -10,10 +10,16 @@
 # output diffusion (0.30 um2 for sg13g2_tielo, 0.39 um2 for sg13g2_tiehi in the kit's LEF) is larger
 # than the 0.16 um2 from which the kit's antenna rules count a diffusion as a protection diode.
 
+# the SRAMs' clock pins take their diode once the tree is built: the tree builder's latency balance
+# stops on a diode on a clock net (signal 11 in LatencyBalancer::buildGraph). Detailed placement sets
+# this before the tree
+set macro_clock_pins {A_CLK}
+set macro_diodes_before_tree 0
+
 # the pins that need a diode beside them: a list of {iterm kind}, where kind is "input" for an SRAM
 # input and "gate" for a standard cell input that an SRAM output drives
 proc macro_diode_pins {} {
-  global macro_diode
+  global macro_diode macro_clock_pins macro_diodes_before_tree
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -25,6 +31,9 @@ proc macro_diode_pins {} {
         continue
       }
       if {[$iterm isInputSignal]} {
+        if {$macro_diodes_before_tree && [[$iterm getMTerm] getName] in $macro_clock_pins} {
+          continue
+        }
         lappend pins [list $iterm input]
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
@@ -63,6 +72,31 @@ proc nearest_diode {iterm kind} {
     }
   }
   return $nearest
+}
+
+# a diode that this file placed on the pin's net and that stands beyond the limit of every listed pin
+# on the net, so that it can move to the pin rather than a new diode join it, or "" where there is none
+proc spare_diode {iterm listed} {
+  foreach other [[$iterm getNet] getITerms] {
+    set inst [$other getInst]
+    if {![string match macro_diode_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set spare 1
+    foreach pin $listed {
+      lassign $pin pin_iterm kind
+      lassign [iterm_centre $pin_iterm] x y
+      if {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) <= [diode_limit $kind]} {
+        set spare 0
+        break
+      }
+    }
+    if {$spare} {
+      return $inst
+    }
+  }
+  return ""
 }
 
 # the farthest that a pin's diode may stand from it, in database units
@@ -156,7 +190,9 @@ proc free_diode_site {rows taken blockages master x y limit} {
 # target: for an SRAM input the point one row beyond the halo facing the pin, where its tie cells
 # stand, and for a gate the pin itself. A site is free of held cells, and of every cell where
 # obstacles is "all"; legalization then moves any other cell off the diode, since the SRAM channels are
-# too crowded for legalization to find a diode a place beside its pin. Returns the number placed
+# too crowded for legalization to find a diode a place beside its pin. A diode on the pin's net that
+# no listed pin has within its limit, since a repair or legalization moved its pin, moves there rather
+# than a new one joining the net. Returns the number placed
 proc place_macro_diodes {obstacles} {
   global macro_diode macro_halo
   set block [ord::get_db_block]
@@ -171,9 +207,14 @@ proc place_macro_diodes {obstacles} {
     set box [$blockage getBBox]
     lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  set pins [macro_diode_pins]
+  set listed [dict create]
+  foreach pin $pins {
+    dict lappend listed [[[lindex $pin 0] getNet] getName] $pin
+  }
   set index 0
   set placed 0
-  foreach pin [macro_diode_pins] {
+  foreach pin $pins {
     lassign $pin iterm kind
     set distance [nearest_diode $iterm $kind]
     set limit [diode_limit $kind]
@@ -197,14 +238,18 @@ proc place_macro_diodes {obstacles} {
       error "macro diodes: no free site within 200 um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     lassign $site left bottom orient
-    while {[$block findInst macro_diode_$index] ne "NULL"} {
-      incr index
+    set diode [spare_diode $iterm [dict get $listed [[$iterm getNet] getName]]]
+    if {$diode eq ""} {
+      while {[$block findInst macro_diode_$index] ne "NULL"} {
+        incr index
+      }
+      set diode [odb::dbInst_create $block $master macro_diode_$index]
+      [$diode findITerm A] connect [$iterm getNet]
     }
-    set diode [odb::dbInst_create $block $master macro_diode_$index]
+    $diode setPlacementStatus PLACED
     $diode setOrient $orient
     $diode setLocation $left $bottom
     $diode setPlacementStatus FIRM
-    [$diode findITerm A] connect [$iterm getNet]
     for {set x $left} {$x < $left + [$master getWidth]} {incr x $site_width} {
       dict set taken "$bottom $x" 1
     }
