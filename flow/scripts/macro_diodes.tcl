@@ -188,9 +188,10 @@ proc free_diode_site {rows taken blockages master x y limit} {
 
 # a diode for each listed pin that has none within its limit, held at the free site nearest to its
 # target: for an SRAM input the point one row beyond the halo facing the pin, where its tie cells
-# stand, and for a gate the pin itself. A site is free of held cells, and of every cell where
-# obstacles is "all"; legalization then moves any other cell off the diode, since the SRAM channels are
-# too crowded for legalization to find a diode a place beside its pin. A diode on the pin's net that
+# stand, and for a gate the pin itself. A site free of every cell comes first. Where there is none
+# within the limit and obstacles is not "all", a site free of held cells serves, and legalization then
+# moves the other cells off the diode, since the SRAM channels are too crowded for legalization to find
+# a diode a place beside its pin. A diode on the pin's net that
 # no listed pin has within its limit, since a repair or legalization moved its pin, moves there rather
 # than a new one joining the net. Returns the number placed
 proc place_macro_diodes {obstacles} {
@@ -201,7 +202,9 @@ proc place_macro_diodes {obstacles} {
   set halo [expr {round(($macro_halo + 4.0) * $dbu)}]
   set rows [placement_rows]
   set site_width [lindex $rows 0 2]
-  set taken [taken_sites $obstacles $site_width]
+  # the sites free of every cell, and those free of the cells that legalization will not move
+  set free [taken_sites all $site_width]
+  set taken [expr {$obstacles eq "all" ? $free : [taken_sites held $site_width]}]
   set blockages {}
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -229,7 +232,10 @@ proc place_macro_diodes {obstacles} {
     } else {
       lassign [iterm_centre $iterm] x y
     }
-    set site [free_diode_site $rows $taken $blockages $master $x $y $limit]
+    set site [free_diode_site $rows $free $blockages $master $x $y $limit]
+    if {$site eq {} && $obstacles ne "all"} {
+      set site [free_diode_site $rows $taken $blockages $master $x $y $limit]
+    }
     if {$site eq {}} {
       # none within the limit: the nearest within 200 um, and the check names the pin
       set site [free_diode_site $rows $taken $blockages $master $x $y [expr {200 * $dbu}]]
@@ -252,6 +258,7 @@ proc place_macro_diodes {obstacles} {
     $diode setPlacementStatus FIRM
     for {set x $left} {$x < $left + [$master getWidth]} {incr x $site_width} {
       dict set taken "$bottom $x" 1
+      dict set free "$bottom $x" 1
     }
     incr placed
   }
