@@ -350,6 +350,12 @@ driver (``ANTENNADIFFAREA``), and both give the metal of the net inside the bloc
 drawn area). The top level's antenna check and repair therefore see the gates behind the block's
 inputs. The 25 unread inputs have no gate behind them.
 
+Inside the block, every SRAM input and every gate that an SRAM output drives has a protection diode
+beside it (specification, Floorplan), since the SRAMs' own abstracts do not give the whole antenna
+of a net across their edge. ``make signoff`` runs the kit's antenna deck on the block's GDS, the
+SRAMs' layout included, with a diode or driver protecting a gate only from the layer that joins it
+(``routed-antenna``).
+
 
 Keep-out
 ========

@@ -943,6 +943,19 @@ spilled south of SRAM B, and 206 nets crossed the SRAM. The macros block Metal1 
 horizontally on Metal5 and vertically on TopMetal1, between the supply straps. The survivor banks'
 shared address and control nets run between the channels that way.
 
+The SRAMs' abstracts give their pins' gate area but not all the metal behind them, so the router's
+antenna check cannot judge a net that crosses an SRAM's edge. Every SRAM input therefore has a
+protection diode within the halo and 20 µm of its pin: a tie cell, whose output diffusion (0.30 µm²
+and 0.39 µm²) passes the 0.16 µm² from which the kit's antenna rules count a diffusion as a diode,
+or an sg13g2_antennanp. Every gate that an SRAM output drives has an sg13g2_antennanp within 15 µm.
+The diodes are placed in detailed placement, each on the free site nearest to its pin and held
+there, except the SRAM clock pins' diodes, which the global route stage places once the tree is built.
+The repair on the global routes and the closing ECO give a diode to any pin that a repair has parted
+from its own (``flow/scripts/macro_diodes.tcl``). Detailed placement, the global route stage and the
+closing ECO fail on a pin without one, and ``make signoff`` runs the
+kit's antenna deck on the GDS, the SRAMs' layout included, with a diode or driver protecting a gate
+only from the layer that joins it.
+
 No cell is placed north of the input pair: a hard placement blockage, found from the placed SRAMs,
 covers the core north of buffer A across the pair's width and halo (``input_pair_blocked_sides`` in
 ``flow/settings.tcl``). A cell there reaches the input channel only across an SRAM, and in run Q 230

@@ -673,6 +673,37 @@ tree with placement parasitics, and H has global-route parasitics.
      - sign-off routing passes
      - 1,484,081
      - closure_AA
+   * - AB
+     - scratch continuation of run AA's build folder at aed5786 to f777c20 (repair after clock routing)
+     - repair after clock routing, extracted; the build folder was lost with its machine
+     - -0.001 with sizing only (f777c20); -0.269 with buffering (6e15284)
+     - not recorded
+     - 0.103 (fast)
+     - none
+     - not recorded
+     - not recorded
+     - none
+   * - AC
+     - f777c20, clean clone, empty build folder; repair after clock routing and closing ECO at 6b7318e
+     - repair after clock routing (estimate -0.01 ns, hold 0.10 ns); the closing ECO was running when
+       the machine was lost with the build folder
+     - -0.168 at clock routing, as run AA
+     - not recorded
+     - 0.013 (fast) at clock routing
+     - none
+     - 0 router violations to clock routing
+     - not recorded
+     - none
+   * - AD
+     - 60f6001 (SRAM antenna diodes), clean clone, empty build folder; four attempts from a450564
+     - routed repair, extracted; stopped there
+     - -1.208 (routed repair; -3.29 on the first route's extraction)
+     - -26.36 (first route's extraction)
+     - 0.093 (fast)
+     - none
+     - 84 router violations after the first route, 388 after the routed repair
+     - 1,373,444 after placement
+     - closure_AD
 
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
 design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).

@@ -29,6 +29,18 @@ and on the spread (0.527 ns against 0.30 ns). Every other sign-off group and pro
 Release 1.1 (89d1648, run Z3) has the core reset fault and is superseded; release 1.0 (bd8f1c7, run
 Q) stays buildable. Neither is signed off.
 
+**The flow on main is newer than every finished layout.** Since run AA it has a repair after clock
+routing (`make clock-repair`) and a closing ECO (`make closing-eco`), which gives the finished layout,
+and from a450564 to b376a11 antenna diodes beside the SRAMs' pins: the layout of 6b7318e broke the
+kit's antenna rule on two SRAM address nets (`A_ADDR[5]` of survivor point bank 0 and margin bank 1,
+ratio 262 on Metal5 against 200), measured on its GDS with the SRAMs' own metal and gates by a copy
+of the kit's deck in which a diode or driver protects a gate only from the layer that joins it.
+Every SRAM input and every gate that an SRAM output drives now has a diode beside it, and `make
+signoff` runs that copy of the deck (`routed-antenna`). Run AD, a rebuild at 60f6001 and b376a11 from an
+empty build folder, had not reached its finished layout when this README was written
+(`runs/closure_AD.rst`), so no finished layout of the current flow has been signed off or checked with the
+stricter deck, and the figures below are run AA's unless marked.
+
 ## Targets against results
 
 Figures marked run AA come from run AA's stages, its routed checks and its sign-off release run at
@@ -52,14 +64,15 @@ global-route parasitics are estimates.
 | Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the routed database | run AA |
 | Scan | eight chains, balanced within 2% | 8 chains of 882 to 883 flops, one through a lockup latch; the shift simulation passes every chain on the routed netlist | run AA |
 | Bit slices | no sliced register more than two rows from its site | 3,067 registers, largest distance 0.00 um, on each ECO stage's own database and the finished one | run AA |
-| Tie cells of SRAM pins | beside their pins | 1,648, the farthest 39.36 um from its pin (check fails beyond the halo and 20 um) | run W, placement (e5e98d6); not read on run AA |
+| Tie cells of SRAM pins | beside their pins | 1,648, the farthest 38.06 um from its pin (check fails beyond the halo and 20 um) | run AD, placement (60f6001) |
+| Antenna diodes beside the SRAMs | a diode beside each SRAM input and each gate that an SRAM output drives | 2,128 SRAM inputs (1,648 served by their tie cells), the farthest 38.06 um from its diode against 40 um; 384 gates, the farthest 9.06 um against 15 um (check fails beyond) | run AD, placement and global route (60f6001) |
 | Bench on RTL | all runs pass | 15 of 15 items | run AA's release run |
 | Coverage | 90% lines and branches | 99.35% lines, 99.30% branches | run AA's release run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 pass (one other proved equivalent); control 13 of 20 (`runs/mutants.rst`). Survivor 17 of the all-modules draw, `flushed_1` stuck at 1, fails the configuration unit bench 173 times | run AA's release run |
 | No control output unknown after reset | four-state simulation | passes (`make xcheck`) | run AA |
 | Structure, crossings, equivalence, gate-level bench, power grid, macros | pass | all pass | run AA's release run |
 | Detailed route | no violation | none after each routing stage and antenna round; sign-off's routing check passes | run AA |
-| Antennas | clean | sign-off's antenna group passes; the stricter deck of run Z3's record was not run on run AA | run AA |
+| Antennas | clean | sign-off's antenna group passes on run AA. The stricter copy of the kit's deck (`make routed-antenna`) was not run on run AA; on the layout of 6b7318e it flagged two SRAM address nets at 262 against 200, and no finished layout with the SRAM diodes has been through it (`runs/closure_AD.rst`) | run AA; 6b7318e |
 | Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss (sign-off's electrical group, 19 of 19) | run AA |
 | Static IR drop | 3% per rail | VSS 0.512% (6.15 mV), VDD 0.382% (4.59 mV) | run AA |
 | LVS | clean | clean (the kit's SRAMs as black boxes) | run AA |
@@ -114,6 +127,21 @@ RTL with run N's scripts), setup after the tree went from -0.60 ns (TNS -18.73 n
 
 ### Open
 
+- Antennas at the SRAMs: the SRAM diodes are in the flow and their placement and global-route checks
+  pass on run AD, but run AD has no finished layout, so sign-off and the strict deck have judged no
+  finished layout with them (`runs/closure_AD.rst`). On run AD's detailed route after its antenna
+  round (60f6001) the strict deck flags five gates, none at an SRAM pin or at a gate that an SRAM
+  drives: four register and gate inputs on placement-buffer nets at ratios of 245.7 to 682.7 and one
+  at 200.6, from Metal4 up.
+- Routing with the SRAM diodes: run AD's first detailed route (60f6001) ended with 84 router
+  violations and its routed repair with 388 and -1.208 ns, where run AA's ended with none; they lie
+  on Metal4, Metal5 and TopMetal1 over and beside survivor margin bank 1, where the diodes and tie
+  cells fill the rows beside the SRAM pins. From b376a11 a diode takes a site free of every cell
+  first; a fifth attempt on that commit had not reached its detailed route when this README was
+  written.
+- About 320 of the SRAM gates' diodes stand beside read registers that a placement repair has since
+  put behind a buffer: the buffer then takes a diode of its own, and the old one stays on the
+  buffer's net (run AD's placement placed 856 and then 324).
 - Run AA's global placement repair left `s_axis_tvalid`'s only load 447 um from its pin, and its
   routed repair's setup step stopped on nets whose global routes the incremental route cannot
   restore (RSZ-0074), then repaired on the placement estimate, which read -0.135 ns where the
@@ -183,8 +211,11 @@ routed repair's extraction), `make upsize` (the last ECO, on the last repair's e
 that detour round the SRAMs or slew near the limit, routed again on Metal5 and TopMetal1), `make gds`, `make views` (LEF abstract, Liberty per
 corner, SPEF, netlist and SDC for the top level, with their check), `make outline` (the routed area
 and the outline that follows from it), `make signoff` (GDS, the routed floorplan, slice, scan,
-shift, exception, reset and clock checks (`make clock-report` for the three corners), then the whole sign-off run; `SIGNOFF_FLAGS=--release` makes it a release run), `make bench`, `make mutants`,
-`make cases` (regenerates `tests/cases/`), `make unit`. `LANES`, `THREADS` and `BUILD` can be set on
+shift, exception, SRAM diode, strict antenna, reset and clock checks (`make clock-report` for the three corners), then the whole sign-off run; `SIGNOFF_FLAGS=--release` makes it a release run), `make bench`, `make mutants`,
+`make cases` (regenerates `tests/cases/`), `make unit`, `make clock-repair` (the repair after clock routing),
+`make closing-eco` (the closing ECO, which gives the finished layout), `make check-diodes STAGE=...`
+(the SRAM diode check on a stage's database), `make routed-antenna` (the strict antenna deck on the
+GDS, about half an hour). `LANES`, `THREADS` and `BUILD` can be set on
 the command line. `build/` may be a link to a cache folder.
 
 ## Layout of the repository
