@@ -696,7 +696,8 @@ tree with placement parasitics, and H has global-route parasitics.
      - none
    * - AD
      - 60f6001 (SRAM antenna diodes), clean clone, empty build folder; four attempts from a450564
-     - routed repair, extracted; stopped there
+     - routed repair, extracted; stopped there. Fifth attempt at b376a11: first detailed route with
+       no violation, -0.28 ns and TNS -15.97 ns on the global routes; not finished
      - -1.208 (routed repair; -3.29 on the first route's extraction)
      - -26.36 (first route's extraction)
      - 0.093 (fast)

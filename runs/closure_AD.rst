@@ -108,6 +108,20 @@ bare gate was flagged in all seven Ant.b layers (457.7) and the protected gate p
   stage's database, and which of their inputs is flagged was not traced. The SRAM nets that the layout of 6b7318e broke (``A_ADDR[5]`` of point bank 0 and
   margin bank 1) are not among them.
 
+Fifth attempt (b376a11)
+-----------------------
+
+Each diode takes a site free of every cell first. Placement: -0.07 ns, TNS -2.32 ns; 856 diodes
+and then 322 more (moved or new) for pins that the repairs had moved; check passes (384 gates, the
+farthest 14.68 µm from its diode). Tree, after its repair: -0.04 ns, TNS -0.09 ns, 2,173,441 µm2,
+``core_clk`` registers 2.901 to 3.166 ns before routing. Global route: 9 diodes before routing and 1
+after the repair, -1.74 ns first, -0.28 ns and TNS -15.97 ns after the repair and antenna round,
+1,364 global-route cells at 100% and no overflow; the diode check passes (2,128 SRAM inputs, the
+farthest 39.82 µm from its diode or tie; 384 gates, 14.68 µm). First detailed route: no violation
+after six iterations (27,966, 7,176, 6,816, 165, 2, 2, 0), where the fourth attempt had ended with
+84. The antenna round then found 96 nets, and its route was at one violation after its third
+iteration when the session landed.
+
 Not run on run AD
 -----------------
 

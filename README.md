@@ -137,8 +137,10 @@ RTL with run N's scripts), setup after the tree went from -0.60 ns (TNS -18.73 n
   violations and its routed repair with 388 and -1.208 ns, where run AA's ended with none; they lie
   on Metal4, Metal5 and TopMetal1 over and beside survivor margin bank 1, where the diodes and tie
   cells fill the rows beside the SRAM pins. From b376a11 a diode takes a site free of every cell
-  first; a fifth attempt on that commit had not reached its detailed route when this README was
-  written.
+  first. Run AD's fifth attempt, on b376a11, routed its first detailed route with no violation (six
+  iterations; setup -0.28 ns, TNS -15.97 ns on the global routes against run AA's -0.27 and -23.01),
+  and its antenna round's route was at one violation when this README was written; its routed
+  repairs, finished layout, strict deck and sign-off have not run.
 - About 320 of the SRAM gates' diodes stand beside read registers that a placement repair has since
   put behind a buffer: the buffer then takes a diode of its own, and the old one stays on the
   buffer's net (run AD's placement placed 856 and then 324).
