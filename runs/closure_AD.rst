@@ -80,6 +80,22 @@ shorts beside margin bank 1. The diodes and tie cells now fill the rows beside t
 pins, and legalization moved other cells up to 100 µm out of them; the reset buffers of the margin
 banks' read registers stand among those.
 
+Worst setup path of the fourth attempt's global-route database, on a fresh global route (scratch,
+60f6001, slow corner, data path; Fanout, Cap pF, Slew ns, Delay ns, Time ns)::
+
+     2  0.014  0.117  0.375   3.212 ^ u_reset_sync.release_stage$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+     3  0.129  0.421  0.492   3.703 ^ _166469_/X (sg13g2_mux2_2)
+     6  0.192  0.316  0.577   4.280 ^ place49934/X (sg13g2_buf_4)
+     8  0.198  0.632  0.602   5.809 ^ place49555/X (sg13g2_buf_2)
+    12  0.155  0.981  1.062   6.871 ^ place49554/X (sg13g2_buf_1)
+     8  0.144  0.915  0.937  10.134 ^ place49546/X (sg13g2_buf_1)
+               0.919  0.047  10.180 ^ u_survivor_store.margin_read_bank0[56]$_DFF_PN0_/RESET_B
+                             9.357   data required time (library recovery time -0.518)
+                            -0.823   slack (VIOLATED)
+
+(five further placement buffers of the chain left out). No hold path was read on run AD, and no
+layout picture of it is committed: it has no finished layout, so ``runs/route.png`` stays run AA's.
+
 Strict antenna deck
 -------------------
 
