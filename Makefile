@@ -119,15 +119,16 @@ routed-diodes: $(GDS)
 	$(MAKE) --no-print-directory check-diodes STAGE=$(ROUTED_STAGE)
 # the antenna rules on the GDS, with the metal and gates inside the SRAMs, by a copy of the kit's deck
 # in which a driver or diode protects a gate only from the layer that joins it (antenna_deck.sh). The
-# copy must first flag the probe's bare gate and pass its protected one. It takes about half an hour
+# copy must first flag the probe's bare gate and pass its protected one. It takes about half an hour.
+# The deck resolves a relative report path from the input's folder, so both paths are absolute
 ANTENNA := $(BUILD)/antenna
 routed-antenna: $(GDS)
 	mkdir -p $(ANTENNA)
 	flow/scripts/antenna_deck.sh $(ANTENNA)/strict.drc
 	$(PYTHON_EXE) tests/antenna/probe.py $(ANTENNA)
 	for probe in bad good; do \
-	  klayout -b -r $(ANTENNA)/strict.drc -rd input=$(ANTENNA)/probe_$$probe.gds -rd topcell=probe \
-	    -rd report=$(ANTENNA)/probe_$$probe.lyrdb -rd threads=2 > $(ANTENNA)/probe_$$probe.log 2>&1 || exit 1; \
+	  klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(ANTENNA))/probe_$$probe.gds -rd topcell=probe \
+	    -rd report=$(abspath $(ANTENNA))/probe_$$probe.lyrdb -rd threads=2 > $(ANTENNA)/probe_$$probe.log 2>&1 || exit 1; \
 	done
 	! python3 flow/scripts/antenna_report.py $(ANTENNA)/probe_bad.lyrdb > $(ANTENNA)/probe_bad.txt
 	python3 flow/scripts/antenna_report.py $(ANTENNA)/probe_good.lyrdb > $(ANTENNA)/probe_good.txt

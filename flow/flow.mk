@@ -274,8 +274,25 @@ $(CLOSING_ECO): $(STAMPS)/closing_eco.sha
 	$(call routed_reports,5_8_closing_eco)
 	@grep -c VIOLATED $(BUILD)/reports/5_8_closing_eco_*_electrical.rpt || true
 
-# the finished layout is the closing ECO's, unless a run names another database
-FINAL_INPUT ?= $(CLOSING_ECO)
+# the routing clean-up routes again, with a longer schedule, the signal nets that the closing ECO's
+# last route leaves in a router violation
+$(BUILD)/reports/5_8_closing_eco_drc.rpt: $(CLOSING_ECO)
+	@test -f $@
+ROUTE_CLEAN := $(BUILD)/5_9_route_clean.odb
+.PHONY: route-clean
+route-clean: $(ROUTE_CLEAN)
+$(eval $(call stamp,route_clean,$(CLOSING_ECO) $(BUILD)/reports/5_8_closing_eco_drc.rpt $(FINISH_COMMON) $(SHIFT_SDC) \
+  flow/eco_settings.tcl flow/scripts/route_clean.tcl flow/scripts/report_mode.tcl))
+$(ROUTE_CLEAN): $(STAMPS)/route_clean.sha
+	$(call run,5_9_route_clean,$(OPENROAD) flow/scripts/route_clean.tcl)
+	@grep -E "^route_clean: (round|[0-9])|^antenna round" $(LOGS)/5_9_route_clean.log
+	$(call slice_check,5_9_route_clean)
+	$(call diode_check,5_9_route_clean)
+	$(call routed_reports,5_9_route_clean)
+	@grep -c VIOLATED $(BUILD)/reports/5_9_route_clean_*_electrical.rpt || true
+
+# the finished layout is the routing clean-up's, unless a run names another database
+FINAL_INPUT ?= $(ROUTE_CLEAN)
 export FINAL_INPUT
 $(eval $(call stamp,final,$(FINAL_INPUT) $(FINISH_COMMON) flow/scripts/finish.tcl))
 $(FINAL): $(STAMPS)/final.sha
