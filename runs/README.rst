@@ -695,15 +695,15 @@ tree with placement parasitics, and H has global-route parasitics.
      - not recorded
      - none
    * - AD
-     - 60f6001 (SRAM antenna diodes), clean clone, empty build folder; four attempts from a450564
-     - routed repair, extracted; stopped there. Fifth attempt at b376a11: first detailed route with
-       no violation, -0.28 ns and TNS -15.97 ns on the global routes; not finished
-     - -1.208 (routed repair; -3.29 on the first route's extraction)
-     - -26.36 (first route's extraction)
-     - 0.093 (fast)
+     - 60f6001 (SRAM antenna diodes), clean clone, empty build folder; four attempts from a450564;
+       fifth attempt at b376a11 to the closing ECO, routing clean-up at 2f9186d
+     - routing clean-up, extracted; GDS, routed checks, sign-off record run (b222266) and release run
+     - 0.017 (sign-off: 0.016667); -1.208 on the fourth attempt's routed repair
+     - not reported
+     - 0.091 (fast; sign-off 0.091409)
      - none
-     - 84 router violations after the first route, 388 after the routed repair
-     - 1,373,444 after placement
+     - 0 router violations after the routing clean-up (20 to 68 after each routed repair's route)
+     - 1,488,661 (sign-off)
      - closure_AD
 
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a

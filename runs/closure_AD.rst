@@ -93,8 +93,8 @@ Worst setup path of the fourth attempt's global-route database, on a fresh globa
                              9.357   data required time (library recovery time -0.518)
                             -0.823   slack (VIOLATED)
 
-(five further placement buffers of the chain left out). No hold path was read on run AD, and no
-layout picture of it is committed: it has no finished layout, so ``runs/route.png`` stays run AA's.
+(five further placement buffers of the chain left out). The finished layout's worst setup and hold
+paths are in ``runs/paths_AD.rst``, and its picture is ``runs/route.png``.
 
 Strict antenna deck
 -------------------
@@ -124,8 +124,8 @@ bare gate was flagged in all seven Ant.b layers (457.7) and the protected gate p
   stage's database, and which of their inputs is flagged was not traced. The SRAM nets that the layout of 6b7318e broke (``A_ADDR[5]`` of point bank 0 and
   margin bank 1) are not among them.
 
-Fifth attempt (b376a11)
------------------------
+Fifth attempt (b376a11, then 2f9186d)
+-------------------------------------
 
 Each diode takes a site free of every cell first. Placement: -0.07 ns, TNS -2.32 ns; 856 diodes
 and then 322 more (moved or new) for pins that the repairs had moved; check passes (384 gates, the
@@ -135,12 +135,120 @@ after the repair, -1.74 ns first, -0.28 ns and TNS -15.97 ns after the repair an
 1,364 global-route cells at 100% and no overflow; the diode check passes (2,128 SRAM inputs, the
 farthest 39.82 µm from its diode or tie; 384 gates, 14.68 µm). First detailed route: no violation
 after six iterations (27,966, 7,176, 6,816, 165, 2, 2, 0), where the fourth attempt had ended with
-84. The antenna round then found 96 nets, and its route was at one violation after its third
-iteration when the session landed.
+84. The antenna round found 96 nets, and its route ended with no violation after four iterations.
 
-Not run on run AD
------------------
+The stages from the routed repair to the closing ECO ran at b376a11 (the commits after it up to
+6c08a7d change documents only), in two sessions: the routed repair in the first, the rest from the
+last repair on in the second. The routing clean-up ran at 2f9186d, which adds it. Each figure is
+from the stage's own extraction and mode reports (slow corner for setup, fast for hold, func mode);
+router violations are those that the stage's last detailed route left.
 
-The repair stages from the routed repair on, the GDS of the finished layout, the routed checks, the
-strict deck on the finished layout and sign-off: the run had not reached them when the session
-landed.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Router violations
+     - Notes
+   * - detailed route and its antenna round (96 nets)
+     - -0.78 (TNS -5.49)
+     - 0.01 (the routed repair's first reading)
+     - 0
+     -
+   * - routed repair (484 nets routed again, 22 in its antenna round)
+     - -1.395
+     - 0.080
+     - 67
+     - worst path ``u_traceback.trace_state[1]`` to itself through ``fanout55237`` (sg13g2_buf_1),
+       which the electrical pass had put on a net of eight loads spread from y = 699 to 1,425 µm:
+       0.32 pF at 1.62 ns of slew once routed. On its own extraction eight SRAM input pins miss
+       the slew limit by up to 0.10 ns and four nets miss the fanout limit (up to 12 loads against 8)
+   * - last repair (13 cells upsized, 4 registers given a later clock, 80 nets routed again, 4 in
+       its antenna round)
+     - -0.728
+     - 0.080
+     - 20
+     - no slew or capacitance miss after its first pass; three fanout misses, each over the limit
+       only with the antenna diodes of earlier antenna rounds counted (read on the clock routing
+       stage's database: ``wire55241`` drives two buffers and twelve diodes, ``fanout55234`` eight
+       gates and two diodes, ``wire55235`` seven gates and two diodes)
+   * - last ECO (9 cells upsized, 17 nets routed again)
+     - 0.031
+     - 0.081
+     - 4
+     - the same three fanout misses
+   * - clock routing (17 tree nets routed again)
+     - 0.041
+     - 0.048
+     - 61
+     - the same three fanout misses
+   * - repair after clock routing (4 skew registers back on their tree nets, 3 outputs buffered,
+       1 register given a later clock, 101 nets routed again)
+     - 0.007
+     - 0.101
+     - 68
+     - no slew, capacitance or fanout miss
+   * - closing ECO (2 SRAM diodes, 32 nets routed again, 1 in its antenna round)
+     - 0.017
+     - 0.101
+     - 40
+     - diode check passes (2,128 SRAM inputs, 39.82 µm; 384 gates, 14.68 µm)
+   * - routing clean-up (9 signal nets routed again, 20 iterations)
+     - 0.017
+     - 0.091
+     - 0
+     - one round; no antenna violation after it; slice and diode checks pass; no slew, capacitance
+       or fanout miss in either mode at either corner
+
+The routed repairs route their changed nets for at most eight iterations (finish settings). From
+the routed repair on, each such route ended with 20 to 68 violations that its last iterations no
+longer reduced: shorts and spacing on Metal4 to TopMetal1 between rerouted nets, among them the tree
+nets ``clknet_7_40__leaf_trellis_clk`` and ``clknet_4_3__leaf_core_clk_regs``, and the supply shapes
+over input SRAM B (x 321 to 366 µm, y 547 to 764 µm), and a few beside survivor margin bank 1.
+Sign-off's LVS on the closing ECO's layout found them as three shorts, one of them joining VDD
+and VSS through the tree net. Run AA's routed repairs had ended with none. The routing clean-up
+(``flow/scripts/route_clean.tcl``, from 2f9186d the finished layout's stage) takes every signal net
+that the closing ECO's last route names in a violation, destroys its wires and routes it again
+from a new global route with a 20-iteration schedule, for up to three rounds. On a trial from the
+repair after clock routing (three threads, scratch) one round left one short of 68, between a
+rerouted net and one it met, which is why the stage has further rounds; on run AD's closing ECO one
+round left none.
+
+Finished layout
+---------------
+
+At 2f9186d, in the same clone: ``make route-clean``, ``make gds``, then ``make -k routed-checks
+THREADS=6`` on six cores beside ``signoff run signoff/silverbell_eq.toml -D build=build/flow -j 9
+--record --out build/signoff-record`` on the other nine.
+
+- Routed checks: floorplan, slices (3,067 registers, 0.00 µm), scan (8 chains), scan shift (every
+  chain passes), exceptions (86 excepted endpoints in func, 7,101 in shift), SRAM diodes (2,128
+  inputs, 39.82 µm; 384 gates, 14.68 µm) and the four-state reset check pass.
+- Clock report, failing at each corner: ``core_clk`` registers spread over 0.415, 0.245 and 0.157 ns
+  at slow, typical and fast (limits 0.30, 0.19 and 0.13 ns); at typical and fast one tree pin over
+  its limit, ``clock_balance_17353976/A`` at 153.5 and 122.9 ps (150 and 115 ps); at slow the worst
+  tree pin 205.2 ps against 210 ps. Eight of the SRAM clock pins' diodes sit on tree nets.
+- Strict antenna deck (``make routed-antenna``, six threads), failing: the probes behaved (bare
+  gate flagged, protected gate passed); on the GDS 8 pieces, one gate of ``_153901_``
+  (sg13g2_a22oi_1, lane 0, at 1,190.4, 1,055.5 µm) at 202.5 in Ant.b from Metal4 up to TopMetal2.
+  Its inputs come from ``place47321``, ``place38249``, ``place37802`` and lane 0's ``history[2]``;
+  which of them is flagged was not traced. No SRAM pin and no gate that an SRAM drives is flagged.
+  The same deck on the closing ECO's GDS (scratch, three threads) gave the same gate and ratio and
+  nothing else.
+- Record run, SIGNOFF FAIL: 27 groups pass, among them slack, electrical (19 of 19), routing, DRC
+  (862 rules), LVS (11 of 11), antenna, clocks, IR drop (0.510%, 6.12 mV) and power (89.43 mW); the
+  control-logic mutants are open (13 of 20, the first pending row); the record fails only on its
+  own pending row, which had nothing left to excuse (excepted endpoints 14,363 against 14,363) and
+  is removed at b222266, with ``runs/signoff.csv`` rewritten by the run. Setup 0.016667 ns (func,
+  slow), hold 0.091409 ns (func, fast), recovery 0.124 ns at slow.
+- The same clone's first sign-off run, on the closing ECO's layout before the clean-up existed, was
+  stopped by hand after its LVS had found three shorts (one joining VDD and VSS through
+  ``clknet_4_3__leaf_core_clk_regs``), the router violations above. A race between two makes run
+  side by side in one build folder (both rewrote a stamp) and the probe runs' relative report path
+  also stopped that round's routed checks; 2f9186d mends the path, and the checks now run in one
+  make.
+
+Release run at b222266 (``--release --out build/signoff-release``, fifteen cores, 15 minutes):
+SIGNOFF FAIL, 28 groups pass, the record among them (17 of 17), and the control-logic mutants fail
+(13 of 20), since a release admits no open item.

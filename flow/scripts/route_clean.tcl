@@ -5,14 +5,12 @@ source flow/route_settings.tcl
 source flow/finish_settings.tcl
 source flow/eco_settings.tcl
 
-# The routing clean-up after the closing ECO. Each routed repair routes its changed nets for at most
-# eight iterations (finish_settings.tcl), and on run AD the routes of the routed repair, the clock
-# routing stage and the repair after it each ended with 20 to 68 router violations that the last
-# iterations no longer reduced: shorts and spacing on Metal4 to TopMetal1 between repaired or
-# rerouted tree nets and the supply shapes over input SRAM B and survivor margin bank 1. Here every
-# signal net that the closing ECO's last route names in a violation loses its wires, takes a new
-# global route, and is routed again with the first detailed route's longer schedule. The clock tree
-# nets keep the layers of the clock routing stage (clock_route.tcl), which routed them last
+# The routing clean-up after the closing ECO. The routed repairs route their changed nets for at most
+# eight iterations (finish_settings.tcl), and such a route can end with violations that its last
+# iterations no longer reduce. Here every signal net that the closing ECO's last route names in a
+# violation loses its wires, takes a new global route, and is routed again with a longer schedule.
+# The clock tree nets keep the layers of the clock routing stage (clock_route.tcl), which routed
+# them last
 set clean_route_end_iteration 20
 set clean_clock_layers Metal5-TopMetal1
 set input_stage 5_8_closing_eco
@@ -58,8 +56,7 @@ proc violation_nets {report} {
   return [list $violations $touched]
 }
 
-# up to three rounds: a net routed again can meet another that was clean before (on a trial from run
-# AD's repair after clock routing, one short was left between a rerouted net and one that it met)
+# up to three rounds, since a net routed again can meet another that was clean before
 set clean_rounds 3
 set report $build/reports/${input_stage}_drc.rpt
 set written 0

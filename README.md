@@ -8,76 +8,75 @@ Python reference model in `model/`.
 
 ![Routed block](runs/route.png)
 
-The picture is the routed design of run AA (`runs/closure_AA.rst`), release 1.2, after its last
-ECO, on the frozen outline: the input pair on the west edge with its 240 um channel and the blocked
-corner north of it, the survivor SRAM column on the east edge under the north-east keep-out, lanes,
-state bank, estimator and front end between them, and TopMetal1 supply straps across the whole
-block.
+The picture is the finished layout of run AD (`runs/closure_AD.rst`), its routing clean-up at
+2f9186d, on the frozen outline: the input pair on the west edge with its 240 um channel and the
+blocked corner north of it, the survivor SRAM column on the east edge under the north-east keep-out,
+lanes, state bank, estimator and front end between them, and TopMetal1 supply straps across the
+whole block.
 
-**Release 1.2 is commit 396a2b9 (run AA), and it is not signed off.** Commit 6610e5e mends the
-settings link after a core reset: the core loads only a settings word that the fabric took from its
-registers after the release, so a write made during the reset, or racing its assertion, is never
-missed (the configuration unit bench's `core_reset_write_test`; `doc/design_review.rst`, R4). Run
-AA laid that RTL out from an empty build folder in a clean clone with an empty HOME, `make signoff
-THREADS=12 SIGNOFF_FLAGS=--release`, going on after three flow fixes (7eadd03, 25680f2, 396a2b9) from
-the stage that each changed, and finished from the last ECO (`FINAL_INPUT=build/flow/5_5_upsize.odb`)
-because the clock routing stage cost 0.175 ns of setup (-0.168 ns). Its release run gave SIGNOFF
-FAIL with 27 groups passing and two failing: the control-logic mutants (13 of 20 against 14) and the
-record, whose excepted endpoints (14,361) differ by two from run W's record in `runs/signoff.csv`.
-The project's clock report fails at every corner on tree pin slew (304.8 ps at slow against 210 ps)
-and on the spread (0.527 ns against 0.30 ns). Every other sign-off group and project check passes.
-Release 1.1 (89d1648, run Z3) has the core reset fault and is superseded; release 1.0 (bd8f1c7, run
-Q) stays buildable. Neither is signed off.
+**Run AD is the current layout, and it is not signed off.** It lays out the RTL of release 1.2
+(6610e5e) with antenna diodes beside the SRAMs' pins: the layout of 6b7318e broke the kit's antenna
+rule on two SRAM address nets (`A_ADDR[5]` of survivor point bank 0 and margin bank 1, ratio 262 on
+Metal5 against 200), measured on its GDS with the SRAMs' own metal and gates by a copy of the kit's
+deck in which a diode or driver protects a gate only from the layer that joins it. From a450564 to
+b376a11 every SRAM input and every gate that an SRAM output drives has a diode beside it, and `make
+signoff` runs that copy of the deck (`routed-antenna`). Run AD was built from an empty build folder
+in a clean clone with an empty HOME, `make closing-eco THREADS=12` at b376a11 (its fifth attempt;
+the four before it stopped on faults of the new diode step, each mended on main), then `make
+route-clean` at 2f9186d, which adds the routing clean-up, the GDS and the routed checks; the
+figures below come from its record run (`signoff run ... --record`, b222266 for `runs/signoff.csv`)
+and its release run (`--release`, b222266). In that layout the two nets of 6b7318e pass the strict deck, and
+no SRAM pin or gate that an SRAM drives is flagged; the strict deck flags one standard-cell gate at
+202.5 against 200 (Open, below). The record run gave SIGNOFF FAIL with 27 groups passing, the
+control-logic mutants open (13 of 20 against 14) and the record failing only because its pending row
+had nothing left to excuse (the row is removed at b222266). The release run at b222266 gave SIGNOFF
+FAIL with 28 groups passing, the record among them, and the control-logic mutants failing, since a
+release admits no open item. The project's clock report fails at every
+corner on the spread of `core_clk` (0.415 ns at slow against 0.30 ns), and at typical and fast on
+one tree pin's slew.
 
-**The flow on main is newer than every finished layout.** Since run AA it has a repair after clock
-routing (`make clock-repair`) and a closing ECO (`make closing-eco`), which gives the finished layout,
-and from a450564 to b376a11 antenna diodes beside the SRAMs' pins: the layout of 6b7318e broke the
-kit's antenna rule on two SRAM address nets (`A_ADDR[5]` of survivor point bank 0 and margin bank 1,
-ratio 262 on Metal5 against 200), measured on its GDS with the SRAMs' own metal and gates by a copy
-of the kit's deck in which a diode or driver protects a gate only from the layer that joins it.
-Every SRAM input and every gate that an SRAM output drives now has a diode beside it, and `make
-signoff` runs that copy of the deck (`routed-antenna`). Run AD, a rebuild at 60f6001 and b376a11 from an
-empty build folder, had not reached its finished layout when this README was written
-(`runs/closure_AD.rst`), so no finished layout of the current flow has been signed off or checked with the
-stricter deck, and the figures below are run AA's unless marked.
+Release 1.2 (396a2b9, run AA) has the same RTL and no SRAM diodes, and is superseded by run AD's
+layout for the antenna rule; release 1.1 (89d1648, run Z3) has the core reset fault; release 1.0
+(bd8f1c7, run Q) stays buildable. None is signed off, and no release is declared from run AD.
 
 ## Targets against results
 
-Figures marked run AA come from run AA's stages, its routed checks and its sign-off release run at
-396a2b9 (`runs/closure_AA.rst`); run Z3's figures, of the RTL before 6610e5e, are in
-`runs/closure_Z.rst`. The flow reads every corner as sign-off does (capacitance 1.12 times nominal
-at slow and 0.88 at fast), so its stage figures are on sign-off's scale; figures on placement and
-global-route parasitics are estimates.
+Figures marked run AD come from its stages (`runs/closure_AD.rst`), its routed checks and its
+sign-off record run on the routing clean-up at 2f9186d (worst paths in `runs/paths_AD.rst`); run
+AA's figures, of the same RTL without the SRAM diodes, are in `runs/closure_AA.rst`. The flow
+reads every corner as sign-off does (capacitance 1.12 times nominal at slow and 0.88 at fast), so
+its stage figures are on sign-off's scale; figures on placement and global-route parasitics are
+estimates.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | met, 0.006997 ns. Stages: -0.07 ns placed, -0.06 ns after the tree, -0.27 ns after repair on the global routes, -0.55 ns routed, -0.499 ns after the routed repair, 0.007 ns after the last repair and after the last ECO; the clock routing stage gave -0.168 ns and was not used. Run Z3 0.00574 ns | run AA, release run at 396a2b9 |
-| Core clock, typical corner | setup met | met, 1.571 ns | run AA |
-| Recovery, slow corner | met | met, 1.316 ns | run AA |
-| Hold, every corner, both modes | met | met; worst 0.10016 ns (func, fast; run Z3 0.0362 ns) | run AA |
-| Clock trees | slew at every tree pin at most 150 ps at typical (210 ps at slow, 115 ps at fast); spread of `core_clk` at its registers at most 0.30 ns at slow (0.19 ns at typical, 0.13 ns at fast) | sign-off's clock check passes (44.2 ps at the registers' clock pins at typical). The project's clock report fails at every corner: tree pins over their limit 5, 6 and 8, worst 304.8, 255.2 and 221.9 ps at `clock_balance_12354179/A`; `core_clk` registers over 0.527, 0.410 and 0.329 ns. Run Z3, with the clock routing stage, had every tree pin within its limit and a spread of 0.396, 0.249 and 0.174 ns | run AA, clock report on the last ECO's extraction |
-| Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | run AA's release run |
+| Core clock, slow corner (1.08 V, 125 C) | 7.5 ns, setup met | met, 0.016667 ns. Stages: -0.07 ns placed, -0.04 ns after the tree, -0.28 ns after repair on the global routes, -0.78 ns routed, -1.395 ns after the routed repair, -0.728 ns after the last repair, 0.031 ns after the last ECO, 0.041 ns after clock routing, 0.007 ns after the repair after it, 0.017 ns after the closing ECO and the routing clean-up. Run AA 0.006997 ns | run AD, record run at 2f9186d |
+| Core clock, typical corner | setup met | met, 1.590 ns | run AD |
+| Recovery, slow corner | met | met, 0.124 ns | run AD |
+| Hold, every corner, both modes | met | met; worst 0.091409 ns (func, fast) | run AD |
+| Clock trees | slew at every tree pin at most 150 ps at typical (210 ps at slow, 115 ps at fast); spread of `core_clk` at its registers at most 0.30 ns at slow (0.19 ns at typical, 0.13 ns at fast) | sign-off's clock check passes (72.1 ps at the registers' clock pins at typical). The project's clock report fails at every corner on the spread, 0.415, 0.245 and 0.157 ns, and at typical and fast on one tree pin (153.5 and 122.9 ps at `clock_balance_17353976/A`); at slow every tree pin is within its limit (205.2 ps) | run AD, clock report on the routing clean-up's extraction |
+| Sustained burst interval | at most 3,205 core cycles | 2,517 (`FIGURE burst_cycles`) | run AD's record run |
 | Cycles per trellis step, `LANES` = 2 | at most 16 | 16 (`FIGURE symbol_cycles`) | same |
 | Estimator latency | within 650 cycles | 396 cycles (unit bench) | e33e02a |
-| Cells | about 32,000 (estimate) | 86,805 logic cells and 5,196 buffers and ties after synthesis (92,009 in all; sign-off's own synthesis 92,001); `LANES` = 2 is the nearest | run AA (6610e5e) |
-| Outline 1.3:1 at 53% | frozen at RTL freeze | die 2,309.76 x 1,776.60 um; 54.4% of the core filled by routed cells and macros | run AA, `check_floorplan.py` |
-| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the routed database | run AA |
-| Scan | eight chains, balanced within 2% | 8 chains of 882 to 883 flops, one through a lockup latch; the shift simulation passes every chain on the routed netlist | run AA |
-| Bit slices | no sliced register more than two rows from its site | 3,067 registers, largest distance 0.00 um, on each ECO stage's own database and the finished one | run AA |
+| Cells | about 32,000 (estimate) | 86,805 logic cells after synthesis (92,009 in all with buffers and ties; sign-off's own synthesis 92,001); `LANES` = 2 is the nearest | run AD (6610e5e's RTL) |
+| Outline 1.3:1 at 53% | frozen at RTL freeze | die 2,309.76 x 1,776.60 um; 54.5% of the core filled by routed cells and macros | run AD, sign-off's figures |
+| Keep-out, pin edges, macro orientation, layers | as planned | floorplan check passes on the finished database | run AD |
+| Scan | eight chains, balanced within 2% | 8 chains of 882 to 883 flops, one through a lockup latch; the shift simulation passes every chain on the finished netlist | run AD |
+| Bit slices | no sliced register more than two rows from its site | 3,067 registers, largest distance 0.00 um, on each ECO stage's own database and the finished one | run AD |
 | Tie cells of SRAM pins | beside their pins | 1,648, the farthest 38.06 um from its pin (check fails beyond the halo and 20 um) | run AD, placement (60f6001) |
-| Antenna diodes beside the SRAMs | a diode beside each SRAM input and each gate that an SRAM output drives | 2,128 SRAM inputs (1,648 served by their tie cells), the farthest 38.06 um from its diode against 40 um; 384 gates, the farthest 9.06 um against 15 um (check fails beyond) | run AD, placement and global route (60f6001) |
-| Bench on RTL | all runs pass | 15 of 15 items | run AA's release run |
-| Coverage | 90% lines and branches | 99.35% lines, 99.30% branches | run AA's release run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 pass (one other proved equivalent); control 13 of 20 (`runs/mutants.rst`). Survivor 17 of the all-modules draw, `flushed_1` stuck at 1, fails the configuration unit bench 173 times | run AA's release run |
-| No control output unknown after reset | four-state simulation | passes (`make xcheck`) | run AA |
-| Structure, crossings, equivalence, gate-level bench, power grid, macros | pass | all pass | run AA's release run |
-| Detailed route | no violation | none after each routing stage and antenna round; sign-off's routing check passes | run AA |
-| Antennas | clean | sign-off's antenna group passes on run AA. The stricter copy of the kit's deck (`make routed-antenna`) was not run on run AA; on the layout of 6b7318e it flagged two SRAM address nets at 262 against 200, and no finished layout with the SRAM diodes has been through it (`runs/closure_AD.rst`) | run AA; 6b7318e |
-| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss (sign-off's electrical group, 19 of 19) | run AA |
-| Static IR drop | 3% per rail | VSS 0.512% (6.15 mV), VDD 0.382% (4.59 mV) | run AA |
-| LVS | clean | clean (the kit's SRAMs as black boxes) | run AA |
-| DRC | clean | clean (the kit's SRAMs as black boxes; density and the kit's extra rules not run) | run AA |
-| Power, typical, bench workload | reported | 89.54 mW | run AA |
+| Antenna diodes beside the SRAMs | a diode beside each SRAM input and each gate that an SRAM output drives | 2,128 SRAM inputs (1,648 served by their tie cells), the farthest 39.82 um from its diode against 40 um; 384 gates, the farthest 14.68 um against 15 um (check fails beyond), on the global route, the closing ECO and the finished database | run AD (b376a11, 2f9186d) |
+| Bench on RTL | all runs pass | 15 of 15 items | run AD's record run |
+| Coverage | 90% lines and branches | 99.35% lines, 99.30% branches | run AD's record run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%); control 13 of 20 (`runs/mutants.rst`) | run AD's record run |
+| No control output unknown after reset | four-state simulation | passes (`make xcheck`) | run AD |
+| Structure, crossings, equivalence, gate-level bench, power grid, macros | pass | all pass | run AD's record run |
+| Detailed route | no violation | none after the routing clean-up (the routed repairs' own routes left 20 to 68, `runs/closure_AD.rst`); sign-off's routing check passes | run AD |
+| Antennas | clean | sign-off's antenna group passes. The strict copy of the kit's deck (`make routed-antenna`) flags one gate of `_153901_` (sg13g2_a22oi_1, lane 0) at 202.5 against 200 from Metal4 up, and no SRAM pin or gate that an SRAM drives; the check fails | run AD, GDS of 2f9186d |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout miss (sign-off's electrical group, 19 of 19) | run AD |
+| Static IR drop | 3% per rail | worst rail 0.510% (6.12 mV) | run AD |
+| LVS | clean | clean (the kit's SRAMs as black boxes) | run AD |
+| DRC | clean | clean, 862 rules of the kit's deck (the kit's SRAMs as black boxes; density not checked) | run AD |
+| Power, typical, bench workload | reported | 89.43 mW | run AD |
 
 Run AA's stages, faults and release run are in `runs/closure_AA.rst`. Run W's stages ran in its
 `make signoff` at e5e98d6 and f5b4ab6 (`runs/closure_W.rst`). Run Z3's build folder was a copy of run Z2's, itself a copy of run Y's and so of run W's, and its `make
@@ -97,13 +96,15 @@ exhaustive saturation check (`make unit-lane`), the four-state reset check, the 
 constraints for `func` and `shift`, the crossings listed for sign-off, the flow from synthesis to
 GDS on the frozen outline with its floorplan, scan, slice, tie-cell, power-grid and clock checks, a
 flow whose corners read as sign-off's do, and the hand-off views (`make views`,
-`doc/integration.rst`, whose tables give release 1.1's figures, not run AA's). Run AA's views check
-passes (insertion delay of `core_clk` 2.486 to 2.996 ns at slow). Closed in run AA's release run:
-setup at slow and every other timing group, electrical, crossings, routing, DRC, LVS, antennas,
-sign-off's clock group, IR drop, equivalence, the comparison with the RTL and the gate-level bench.
-Run AA routes at 54.4% of the core with no overflow and no router violation. The endpoints that
-each timing exception reaches are listed in the integration notes and checked by `make signoff`
-(`flow/scripts/report_exceptions.tcl`, passing on run AA).
+`doc/integration.rst`, whose tables give release 1.1's figures, not run AA's or run AD's). The views
+were not built from run AD (`make views` was not run on it); their check passed on run AA
+(insertion delay of `core_clk` 2.486 to 2.996 ns at slow). Closed in run AD's record run: setup at
+slow and every other timing group, electrical, crossings, routing, DRC, LVS, sign-off's antenna
+group, sign-off's clock group, IR drop, equivalence, the comparison with the RTL and the gate-level
+bench. Run AD routes at 54.5% of the core with no overflow on its global routes and no router
+violation after its routing clean-up. The endpoints that each timing exception reaches are listed
+in the integration notes and checked by `make signoff` (`flow/scripts/report_exceptions.tcl`,
+passing on run AD: 86 excepted endpoints in func, 7,101 in shift).
 
 ### RTL freeze and outline
 
@@ -127,20 +128,24 @@ RTL with run N's scripts), setup after the tree went from -0.60 ns (TNS -18.73 n
 
 ### Open
 
-- Antennas at the SRAMs: the SRAM diodes are in the flow and their placement and global-route checks
-  pass on run AD, but run AD has no finished layout, so sign-off and the strict deck have judged no
-  finished layout with them (`runs/closure_AD.rst`). On run AD's detailed route after its antenna
-  round (60f6001) the strict deck flags five gates, none at an SRAM pin or at a gate that an SRAM
-  drives: four register and gate inputs on placement-buffer nets at ratios of 245.7 to 682.7 and one
-  at 200.6, from Metal4 up.
-- Routing with the SRAM diodes: run AD's first detailed route (60f6001) ended with 84 router
-  violations and its routed repair with 388 and -1.208 ns, where run AA's ended with none; they lie
-  on Metal4, Metal5 and TopMetal1 over and beside survivor margin bank 1, where the diodes and tie
-  cells fill the rows beside the SRAM pins. From b376a11 a diode takes a site free of every cell
-  first. Run AD's fifth attempt, on b376a11, routed its first detailed route with no violation (six
-  iterations; setup -0.28 ns, TNS -15.97 ns on the global routes against run AA's -0.27 and -23.01),
-  and its antenna round's route was at one violation when this README was written; its routed
-  repairs, finished layout, strict deck and sign-off have not run.
+- Strict antenna deck (`make routed-antenna`, the project's own check, which fails): on run AD's
+  finished GDS it flags one gate of `_153901_` (sg13g2_a22oi_1 in lane 0, at 1,190.4, 1,055.5 um)
+  at 202.5 against 200, from Metal4 up to TopMetal2, whose inputs come from placement buffers and
+  a lane register; which input is flagged was not traced. No SRAM pin and no gate that an SRAM
+  drives is flagged, and the two SRAM nets of 6b7318e pass. The router's own antenna check passes
+  the gate, since it counts a driver that a higher metal joins; sign-off's antenna group passes.
+  The same gate at the same ratio was flagged on the closing ECO's GDS, before the routing clean-up.
+  No ECO was made for it.
+- Routing with the SRAM diodes: the routed repairs' routes (eight iterations each) left 20 to 68
+  router violations from the routed repair on, shorts and spacing on Metal4 to TopMetal1 over input
+  SRAM B and beside survivor margin bank 1, where run AA's had none. The routing clean-up
+  (2f9186d) routes those nets again, and run AD's finished layout has none; the cause inside the
+  routed repairs is not mended. The routed repair also read -1.395 ns, through a weak buffer that
+  its electrical pass had put on a long net, which the last repair's sizing mended.
+- Fanout misses from antenna diodes: from the routed repair to clock routing, three nets were over
+  the fanout limit of 8 only with the antenna repair's diodes counted (`wire55241`: two buffers and
+  twelve diodes); the repair after clock routing split them, and the finished layout has no fanout
+  miss. The flow's electrical loop counts slew and capacitance misses only.
 - About 320 of the SRAM gates' diodes stand beside read registers that a placement repair has since
   put behind a buffer: the buffer then takes a diode of its own, and the old one stays on the
   buffer's net (run AD's placement placed 856 and then 324).
@@ -148,44 +153,42 @@ RTL with run N's scripts), setup after the tree went from -0.60 ns (TNS -18.73 n
   routed repair's setup step stopped on nets whose global routes the incremental route cannot
   restore (RSZ-0074), then repaired on the placement estimate, which read -0.135 ns where the
   extraction then read -0.499 ns; the last repair's useful skew closed it (`runs/closure_AA.rst`).
-- The record group fails on run AA: the excepted endpoints (14,361) differ by two from run W's
-  record in `runs/signoff.csv`, since the settings link's new flops changed them. A new record
-  (`signoff run ... --record`) was started on run AA and had not ended when this README was written.
 - Control-logic mutants: 13 of 20 against a bar of 14 after three rounds of better tests; port
   traces show none of the seven survivors at any output. The sign-off's equivalence proofs stop at a
   CPU limit of 20 s that `patience` does not raise, and by hand at 900 to 1,800 s they decided none
   of the survivors (`runs/mutants.rst`). The bench is locked for the timing release. First row of
   `signoff/pending`.
-- Clock trees, the second row of `signoff/pending`: the project's clock report on run AA finds tree
-  pins over their slew limit at every corner (worst 304.8 ps at slow against 210 ps, 5, 6 and 8
-  pins at slow, typical and fast) and a `core_clk` spread of 0.527, 0.410 and 0.329 ns against
-  0.30, 0.19 and 0.13 ns. Run AA is finished from its last ECO because the clock routing stage,
-  which mends such pins, moved the arrivals and cost 0.175 ns of setup with no repair after it. On
-  run Z3 that stage left every pin within its limit and a spread of 0.396 ns at slow, set by 42
-  registers delayed on purpose (21 in run AA). Sign-off's own clock check passes.
-- Setup at slow passes by 7 ps in run AA: the margin rests on the useful skew of 21 registers and the
-  last repair's resizing, and the routed repair alone leaves -0.499 ns.
-- Antennas beyond sign-off: a stricter copy of the kit's antenna deck, which credits no diode that
-  only a higher metal joins, flags six gates at cumulative ratios of 200.7 to 240.2 against 200 on
-  runs W, Y and Z3 alike (the same 38 reported pieces at the same places), five of them inside the
-  survivor SRAMs' own layout (`runs/closure_Y.rst`, `runs/closure_Z.rst`). Sign-off's antenna group passes, and no net was changed for this deck.
+- Clock trees, the second row of `signoff/pending`: the project's clock report on run AD's finished
+  layout finds a `core_clk` spread of 0.415, 0.245 and 0.157 ns at slow, typical and fast against
+  0.30, 0.19 and 0.13 ns, and one tree pin over its slew limit at typical (153.5 ps against 150) and
+  at fast (122.9 ps against 115), `clock_balance_17353976/A`; at slow every pin is within its limit
+  (205.2 ps against 210). Run AD has the clock routing stage and the repair after it; on run AA,
+  finished without them, 5 to 8 pins a corner missed, worst 304.8 ps, and the spread was 0.527 ns
+  at slow. Sign-off's own clock check passes.
+- Setup at slow passes by 17 ps in run AD: the margin rests on the last repairs' sizing and useful
+  skew, and the routed repair alone left -1.395 ns.
+- Antennas beyond sign-off, earlier runs: the strict deck flagged six gates at 200.7 to 240.2 on
+  runs W, Y and Z3 alike, five of them inside the survivor SRAMs' own layout (`runs/closure_Y.rst`,
+  `runs/closure_Z.rst`), and two SRAM address nets at 262 on the layout of 6b7318e. On run AD's
+  finished GDS none of them is flagged (one other gate is, above).
 - Floorplan (design review cases F1 and F3): 173 nets cross input B and 340 the survivor column in
   run W's placement (as in run V, and runs Y and Z3 share it), and the farthest SRAM tie cell stands
   39.36 um from its pin against 40 um. Sharing a tie among neighbouring pins is the fix to try.
 - Release 1.2 (396a2b9, run AA), release 1.1 (89d1648, run Z3) and release 1.0 (bd8f1c7, run Q)
-  are declared and none is signed off. Release 1.2's sign-off release run fails on the control
-  mutants and the record.
-- Release 1.2 was not built by one `make signoff` at one commit: run AA's clean clone was brought
-  from 6610e5e to 7eadd03, 25680f2 and 396a2b9 as flow faults were fixed, and make went on from the
-  stage that each fix changed (`runs/closure_AA.rst`).
+  are declared and none is signed off. Release 1.2's sign-off release run failed on the control
+  mutants and the record. Run AD is not declared a release.
+- Neither release 1.2 nor run AD was built by one `make signoff` at one commit: run AA's clean
+  clone was brought from 6610e5e to 7eadd03, 25680f2 and 396a2b9 as flow faults were fixed, and run
+  AD's from a450564 to b376a11 and 2f9186d, make going on each time from the stage that the change
+  touched (`runs/closure_AA.rst`, `runs/closure_AD.rst`).
 - The architecture asks that every input be read. `ahb_hwdata[31:8]` and `ahb_htrans[0]` are not,
   because no register has a field above bit 7 and a zero-wait-state slave treats SEQ like NONSEQ;
   they are listed with that reason for the structure check.
-- CI met the aim of 20 minutes once (1,115 s at e486634, on three cores) and missed it in the two
-  trials before (1,284 s at a05cf7e, 1,279 s at a597a41).
+- CI met the aim of 20 minutes at e486634 (1,115 s, three cores) and in a trial at 2716c53 (1,032 s,
+  three cores), and missed it in two trials before (1,284 s at a05cf7e, 1,279 s at a597a41).
 - The Liberty models carry no derate; the top level applies its own (`doc/integration.rst`).
 - The block is 2.9 times the cell estimate, 2.7 in logic cells (`runs/synthesis_size.rst`; run AA's
-  synthesis).
+  synthesis, which run AD's equals).
 
 ## Use
 
@@ -215,7 +218,8 @@ corner, SPEF, netlist and SDC for the top level, with their check), `make outlin
 and the outline that follows from it), `make signoff` (GDS, the routed floorplan, slice, scan,
 shift, exception, SRAM diode, strict antenna, reset and clock checks (`make clock-report` for the three corners), then the whole sign-off run; `SIGNOFF_FLAGS=--release` makes it a release run), `make bench`, `make mutants`,
 `make cases` (regenerates `tests/cases/`), `make unit`, `make clock-repair` (the repair after clock routing),
-`make closing-eco` (the closing ECO, which gives the finished layout), `make check-diodes STAGE=...`
+`make closing-eco` (the closing ECO), `make route-clean` (the routing clean-up after it, which gives the
+finished layout), `make check-diodes STAGE=...`
 (the SRAM diode check on a stage's database), `make routed-antenna` (the strict antenna deck on the
 GDS, about half an hour). `LANES`, `THREADS` and `BUILD` can be set on
 the command line. `build/` may be a link to a cache folder.
