@@ -184,8 +184,9 @@ RTL with run N's scripts), setup after the tree went from -0.60 ns (TNS -18.73 n
 - The architecture asks that every input be read. `ahb_hwdata[31:8]` and `ahb_htrans[0]` are not,
   because no register has a field above bit 7 and a zero-wait-state slave treats SEQ like NONSEQ;
   they are listed with that reason for the structure check.
-- CI met the aim of 20 minutes at e486634 (1,115 s, three cores) and in a trial at 2716c53 (1,032 s,
-  three cores), and missed it in two trials before (1,284 s at a05cf7e, 1,279 s at a597a41).
+- CI met the aim of 20 minutes at e486634 (1,115 s, three cores), at 2716c53 (1,032 s, three cores)
+  and at 6dddb04 (738 s, six cores), and missed it in two trials before (1,284 s at a05cf7e, 1,279 s
+  at a597a41).
 - The Liberty models carry no derate; the top level applies its own (`doc/integration.rst`).
 - The block is 2.9 times the cell estimate, 2.7 in logic cells (`runs/synthesis_size.rst`; run AA's
   synthesis, which run AD's equals).
@@ -203,10 +204,9 @@ It runs the model's tests, checks the generated cases and tables, the unit bench
 comparison and the saturation check among them), the four-state reset check, the clock gating rule,
 `signoff` on the lock, design and bench, mutants and coverage, the flow through chain stitching
 with the floorplan and scan checks, and `signoff --early` on the stitched database. The checks run
-side by side, each with its log in `build/checks/`. A trial of `.ci/run` on a clean clone of e486634
-with an empty HOME, pinned to three cores while a layout run held the other twelve, passed all
-twelve checks in 1,115 s (18 min 35 s); the mutants are most of it. The commits after e486634 change
-the flow's routed stages (which CI does not run) and documents.
+side by side, each with its log in `build/checks/`. A trial of `.ci/run` on a clean clone of 6dddb04
+with an empty HOME, pinned to six cores, passed all twelve checks in 738 s; the mutants are most of
+it. The commit after 6dddb04 changes this README only.
 
 Other targets: `make place` (through detailed placement with reports, picture and checks),
 `make cts`, `make global-route`, `make route` (the router's first pass), `make eco` (timing,
