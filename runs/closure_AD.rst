@@ -218,6 +218,37 @@ round left none.
 Finished layout
 ---------------
 
+The tool's own lines behind the routing clean-up. The closing ECO's router report (40 violations,
+first two)::
+
+    violation type: Short
+    	srcs: net:clknet_7_40__leaf_trellis_clk net:net44792
+    	bbox = (340.5400, 693.0200) - (341.1400, 718.1800) on Layer TopMetal1
+    violation type: Short
+    	srcs: net:clknet_7_40__leaf_trellis_clk net:VDD
+    	bbox = (341.6550, 653.7950) - (341.8650, 654.0850) on Layer Metal4
+
+Sign-off's LVS on the closing ECO's layout (the first, stopped sign-off run)::
+
+    FAIL  lvs          10 of 11 items passed, 945 s
+            fail shorts: 3 shorts: VDD [_083446_/VDD (1546.80, 519.75)] with VSS [_083446_/VSS
+            (1546.80, 519.75)] with clknet_4_3__leaf_core_clk_regs [clkbuf_leaf_46_core_clk_regs/A
+            (351.60, 886.41)], _061631_ [...] with u_front_end.r_value[7] [...], _062754_ [...] with
+            net54729 [...]
+
+The routing clean-up at 2f9186d, and the same LVS after it::
+
+    route_clean: round 1, 40 router violations, 9 signal nets in them
+    route_clean: round 2, 0 router violations, 0 signal nets in them
+    route_clean: 0 router violations remain
+    PASS  lvs          11 of 11 items passed, 988 s
+
+The strict deck's report on the finished GDS (``make routed-antenna``), last lines::
+
+    Ant.b_TopMetal2 gate at (1190.40, 1055.47) ratio 202.5
+    Ant.b_TopMetal2 gate at (1189.05, 1057.36) ratio 202.5
+    antenna report build/flow/antenna/silverbell_eq.lyrdb: 8 items in 31 categories
+
 At 2f9186d, in the same clone: ``make route-clean``, ``make gds``, then ``make -k routed-checks
 THREADS=6`` on six cores beside ``signoff run signoff/silverbell_eq.toml -D build=build/flow -j 9
 --record --out build/signoff-record`` on the other nine.

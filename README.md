@@ -135,7 +135,7 @@ RTL with run N's scripts), setup after the tree went from -0.60 ns (TNS -18.73 n
   drives is flagged, and the two SRAM nets of 6b7318e pass. The router's own antenna check passes
   the gate, since it counts a driver that a higher metal joins; sign-off's antenna group passes.
   The same gate at the same ratio was flagged on the closing ECO's GDS, before the routing clean-up.
-  No ECO was made for it.
+  No ECO was made for it. Third row of `signoff/pending`.
 - Routing with the SRAM diodes: the routed repairs' routes (eight iterations each) left 20 to 68
   router violations from the routed repair on, shorts and spacing on Metal4 to TopMetal1 over input
   SRAM B and beside survivor margin bank 1, where run AA's had none. The routing clean-up
