@@ -274,22 +274,41 @@ $(CLOSING_ECO): $(STAMPS)/closing_eco.sha
 	$(call routed_reports,5_8_closing_eco)
 	@grep -c VIOLATED $(BUILD)/reports/5_8_closing_eco_*_electrical.rpt || true
 
-# the routing clean-up routes again, with a longer schedule, the signal nets that the closing ECO's
-# last route leaves in a router violation
-$(BUILD)/reports/5_8_closing_eco_drc.rpt: $(CLOSING_ECO)
+# the clock tree ECO: a repeater on each long tree wire whose far pin slews past the bound, and tree
+# cells sized one at a time while the spread of core_clk's register arrivals narrows, on the closing
+# ECO's extraction
+$(BUILD)/5_8_closing_eco.spef: $(CLOSING_ECO)
 	@test -f $@
-ROUTE_CLEAN := $(BUILD)/5_9_route_clean.odb
+CLOCK_ECO := $(BUILD)/5_9_clock_eco.odb
+.PHONY: clock-eco
+clock-eco: $(CLOCK_ECO)
+$(eval $(call stamp,clock_eco,$(CLOSING_ECO) $(BUILD)/5_8_closing_eco.spef $(FINISH_COMMON) $(SHIFT_SDC) \
+  flow/eco_settings.tcl flow/scripts/nets.tcl flow/scripts/late_repair.tcl flow/scripts/clock_eco.tcl \
+  $(MACRO_DIODES) flow/scripts/report_mode.tcl))
+$(CLOCK_ECO): $(STAMPS)/clock_eco.sha
+	$(call run,5_9_clock_eco,$(OPENROAD) flow/scripts/clock_eco.tcl)
+	@grep -E "^clock_eco|^antenna round" $(LOGS)/5_9_clock_eco.log
+	$(call slice_check,5_9_clock_eco)
+	$(call diode_check,5_9_clock_eco)
+	$(call routed_reports,5_9_clock_eco)
+	@grep -c VIOLATED $(BUILD)/reports/5_9_clock_eco_*_electrical.rpt || true
+
+# the routing clean-up routes again, with a longer schedule, the signal nets that the clock tree ECO's
+# last route leaves in a router violation
+$(BUILD)/reports/5_9_clock_eco_drc.rpt: $(CLOCK_ECO)
+	@test -f $@
+ROUTE_CLEAN := $(BUILD)/5_10_route_clean.odb
 .PHONY: route-clean
 route-clean: $(ROUTE_CLEAN)
-$(eval $(call stamp,route_clean,$(CLOSING_ECO) $(BUILD)/reports/5_8_closing_eco_drc.rpt $(FINISH_COMMON) $(SHIFT_SDC) \
+$(eval $(call stamp,route_clean,$(CLOCK_ECO) $(BUILD)/reports/5_9_clock_eco_drc.rpt $(FINISH_COMMON) $(SHIFT_SDC) \
   flow/eco_settings.tcl flow/scripts/route_clean.tcl flow/scripts/report_mode.tcl))
 $(ROUTE_CLEAN): $(STAMPS)/route_clean.sha
-	$(call run,5_9_route_clean,$(OPENROAD) flow/scripts/route_clean.tcl)
-	@grep -E "^route_clean: (round|[0-9])|^antenna round" $(LOGS)/5_9_route_clean.log
-	$(call slice_check,5_9_route_clean)
-	$(call diode_check,5_9_route_clean)
-	$(call routed_reports,5_9_route_clean)
-	@grep -c VIOLATED $(BUILD)/reports/5_9_route_clean_*_electrical.rpt || true
+	$(call run,5_10_route_clean,$(OPENROAD) flow/scripts/route_clean.tcl)
+	@grep -E "^route_clean: (round|[0-9])|^antenna round" $(LOGS)/5_10_route_clean.log
+	$(call slice_check,5_10_route_clean)
+	$(call diode_check,5_10_route_clean)
+	$(call routed_reports,5_10_route_clean)
+	@grep -c VIOLATED $(BUILD)/reports/5_10_route_clean_*_electrical.rpt || true
 
 # the finished layout is the routing clean-up's, unless a run names another database
 FINAL_INPUT ?= $(ROUTE_CLEAN)

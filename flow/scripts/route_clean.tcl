@@ -5,16 +5,16 @@ source flow/route_settings.tcl
 source flow/finish_settings.tcl
 source flow/eco_settings.tcl
 
-# The routing clean-up after the closing ECO. The routed repairs route their changed nets for at most
+# The routing clean-up after the clock tree ECO. The routed repairs route their changed nets for at most
 # eight iterations (finish_settings.tcl), and such a route can end with violations that its last
-# iterations no longer reduce. Here every signal net that the closing ECO's last route names in a
+# iterations no longer reduce. Here every signal net that the clock tree ECO's last route names in a
 # violation loses its wires, takes a new global route, and is routed again with a longer schedule.
-# The clock tree nets keep the layers of the clock routing stage (clock_route.tcl), which routed
-# them last
+# The clock tree nets keep the layers of the clock routing stage (clock_route.tcl) and the clock tree
+# ECO (clock_eco.tcl), which routed them last
 set clean_route_end_iteration 20
 set clean_clock_layers Metal5-TopMetal1
-set input_stage 5_8_closing_eco
-set stage 5_9_route_clean
+set input_stage 5_9_clock_eco
+set stage 5_10_route_clean
 
 open_routed $build/$input_stage.odb
 
@@ -90,7 +90,7 @@ for {set round 1} {$round <= $clean_rounds} {incr round} {
   set report $build/reports/${stage}_drc.rpt
 }
 if {!$written} {
-  # nothing to mend: the stage hands on the closing ECO's layout and an empty router report
+  # nothing to mend: the stage hands on the clock tree ECO's layout and an empty router report
   close [open $build/reports/${stage}_drc.rpt w]
   write_db $build/$stage.odb
 }
