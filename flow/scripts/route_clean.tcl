@@ -9,10 +9,17 @@ source flow/eco_settings.tcl
 # eight iterations (finish_settings.tcl), and such a route can end with violations that its last
 # iterations no longer reduce. Here every signal net that the clock tree ECO's last route names in a
 # violation loses its wires, takes a new global route, and is routed again with a longer schedule.
-# The clock tree nets keep the layers of the clock routing stage (clock_route.tcl) and the clock tree
-# ECO (clock_eco.tcl), which routed them last
+# A tree net that the last route laid far longer than its pins' bounding box asks is routed again
+# too: run AF's clock tree ECO routed clknet_2_1_0_traceback_clk, which run AD had at 472.6 um, over
+# 1,760.5 um (a 456.0 um box), and its registers' clock came 0.35 ns late at fast, which broke hold by
+# 0.137 ns on the survivor margins' read registers. The clock tree nets keep the layers of the clock
+# routing stage (clock_route.tcl) and the clock tree ECO (clock_eco.tcl), which routed them last
 set clean_route_end_iteration 20
 set clean_clock_layers Metal5-TopMetal1
+# a tree net is detoured past this many times its pins' half perimeter and this much more, in um. On
+# run AD's closing ECO no tree net routed past 1.5 times and 50 um
+set clean_detour_ratio 2.0
+set clean_detour_slack 100.0
 set input_stage 5_9_clock_eco
 set stage 5_10_route_clean
 
@@ -56,16 +63,61 @@ proc violation_nets {report} {
   return [list $violations $touched]
 }
 
+# routed length of a wire, vias aside, in um (as the clock routing stage measures it)
+proc routed_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous {}
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                  $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+      if {[llength $previous] > 0} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0])
+                          + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    }
+  }
+  return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# the routed tree nets detoured past the bound, as a dict of names to nets
+proc detoured_clock_nets {ratio slack} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set detoured [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set half_perimeter [expr {double([$box dx] + [$box dy]) / $dbu}]
+    set length [routed_length [$net getWire]]
+    if {$length > $ratio * $half_perimeter + $slack} {
+      puts [format "route_clean: tree net %s routed over %.1f um, pins' box %.1f um" [$net getName] $length \
+              $half_perimeter]
+      dict set detoured [$net getName] $net
+    }
+  }
+  return $detoured
+}
+
 # up to three rounds, since a net routed again can meet another that was clean before
 set clean_rounds 3
 set report $build/reports/${input_stage}_drc.rpt
 set written 0
 for {set round 1} {$round <= $clean_rounds} {incr round} {
   lassign [violation_nets $report] violations touched
-  puts "route_clean: round $round, $violations router violations, [dict size $touched] signal nets in them"
-  if {$violations == 0} {
+  set detoured [detoured_clock_nets $clean_detour_ratio $clean_detour_slack]
+  puts "route_clean: round $round, $violations router violations, [dict size $touched] signal nets in them,\
+    [dict size $detoured] detoured tree nets"
+  if {$violations == 0 && [dict size $detoured] == 0} {
     break
   }
+  set touched [dict merge $touched $detoured]
   remove_fillers
   global_route -start_incremental
   dict for {name net} $touched {
@@ -99,4 +151,5 @@ set handle [open $build/reports/${stage}_drc.rpt r]
 set left [regexp -all {violation type:} [read $handle]]
 close $handle
 puts "route_clean: $left router violations remain"
+puts "route_clean: [dict size [detoured_clock_nets $clean_detour_ratio $clean_detour_slack]] detoured tree nets remain"
 report_design_area
