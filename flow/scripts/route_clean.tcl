@@ -12,10 +12,13 @@ source flow/eco_settings.tcl
 # A tree net that the last route laid far longer than its pins' bounding box asks is routed again
 # too: run AF's clock tree ECO routed clknet_2_1_0_traceback_clk, which run AD had at 472.6 um, over
 # 1,760.5 um (a 456.0 um box), and its registers' clock came 0.35 ns late at fast, which broke hold by
-# 0.137 ns on the survivor margins' read registers. The clock tree nets keep the layers of the clock
-# routing stage (clock_route.tcl) and the clock tree ECO (clock_eco.tcl), which routed them last
+# 0.137 ns on the survivor margins' read registers. Its global route went 600 um west round the
+# survivor SRAM column, where the clock tree ECO's layers (Metal5 and TopMetal1, as the clock routing
+# stage's) leave tree nets no vertical layer but TopMetal1 under the supply straps; a first clean-up
+# on those layers laid it the same way. Tree nets routed again here may take Metal4 as well, the
+# vertical layer on which the tree was first routed
 set clean_route_end_iteration 20
-set clean_clock_layers Metal5-TopMetal1
+set clean_clock_layers Metal4-TopMetal1
 # a tree net is detoured past this many times its pins' half perimeter and this much more, in um. On
 # run AD's closing ECO no tree net routed past 1.5 times and 50 um
 set clean_detour_ratio 2.0
