@@ -14,9 +14,8 @@ source flow/eco_settings.tcl
 # 1,760.5 um (a 456.0 um box), and its registers' clock came 0.35 ns late at fast, which broke hold by
 # 0.137 ns on the survivor margins' read registers. Its global route went 600 um west round the
 # survivor SRAM column, where the clock tree ECO's layers (Metal5 and TopMetal1, as the clock routing
-# stage's) leave tree nets no vertical layer but TopMetal1 under the supply straps; a first clean-up
-# on those layers laid it the same way. Tree nets routed again here may take Metal4 as well, the
-# vertical layer on which the tree was first routed
+# stage's) leave tree nets no vertical layer but TopMetal1 under the supply straps. Tree nets routed
+# again here may take Metal4 as well, the vertical layer on which the tree was first routed
 set clean_route_end_iteration 20
 set clean_clock_layers Metal4-TopMetal1
 # a tree net is detoured past this many times its pins' half perimeter and this much more, in um. On
@@ -127,6 +126,14 @@ for {set round 1} {$round <= $clean_rounds} {incr round} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    # the incremental global route lays again only the nets whose connections change, and a net
+    # whose wires alone go keeps its old guides, so one pin of each net is taken off and put back
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+      error "route_clean: $name has no instance pin"
+    }
+    $iterm disconnect
+    $iterm connect $net
     puts "route_clean: $name routed again"
   }
   set_routing_layers -signal $min_routing_layer-$route_top_layer -clock $clean_clock_layers
