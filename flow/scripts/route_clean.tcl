@@ -121,6 +121,9 @@ for {set round 1} {$round <= $clean_rounds} {incr round} {
   }
   set touched [dict merge $touched $detoured]
   remove_fillers
+  # the layers are set before the incremental route starts: set after its start, on run AF, the
+  # clean-up laid the detoured tree net the same way whichever layers they named
+  set_routing_layers -signal $min_routing_layer-$route_top_layer -clock $clean_clock_layers
   global_route -start_incremental
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -136,7 +139,6 @@ for {set round 1} {$round <= $clean_rounds} {incr round} {
     $iterm connect $net
     puts "route_clean: $name routed again"
   }
-  set_routing_layers -signal $min_routing_layer-$route_top_layer -clock $clean_clock_layers
   global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt -allow_congestion
   filler_placement $fill_cells
   global_connect
