@@ -10,10 +10,8 @@ source flow/scripts/macro_diodes.tcl
 #  - cells of the tree take another size, one move at a time, while the spread of core_clk's register
 #    arrivals at slow narrows: a larger size for a cell above the latest registers and none of the
 #    earliest, a smaller one for a cell above the earliest and none of the latest. Each move is timed
-#    on the extraction and kept only if the spread narrows by the gain (or, with several branches at
-#    one extreme, keeps the spread and takes a branch off it), the new size has a free place within
-#    reach, no tree pin that it loads or drives slews past the bound, and setup at slow and hold at
-#    fast keep their guards. A kept move puts the cell at that place, so that legalization leaves it.
+#    on the extraction and kept only if the spread narrows by the gain, no tree pin that it loads or
+#    drives slews past the bound, and setup at slow and hold at fast keep their guards.
 # Setup and hold are repaired after the moves only where they read worse than on the stage's input.
 # The changed nets are routed again on the clock routing stage's layers, and the routing clean-up after
 # this stage routes again whatever violations the route leaves.
@@ -34,10 +32,6 @@ set clock_eco_max_moves 60
 set clock_eco_gain 0.002
 # the registers within this much of the latest or the earliest arrival name the cells to try
 set clock_eco_window 0.010
-# a new size must find a free place within this reach of the cell's centre: legalization moved run
-# AE's resized balance cells up to 123 um in the survivor SRAMs' crowded channel, and their nets,
-# routed again, came out up to 1.8 times as long and slower than before the move
-set clock_eco_reach 10.0
 # sizes of the tree's buffers, smallest first
 set clock_eco_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -223,55 +217,6 @@ proc eco_next_size {sizes master step} {
   return [lindex $sizes [expr {$at + $step}]]
 }
 
-# the registers' excess over the window's bounds below the latest and above the earliest arrival: a
-# move that takes one of several equally late (or early) branches off the extreme narrows no spread
-# itself, but it lowers this sum, and the next move can then narrow the spread
-proc eco_excess {arrivals late_bound early_bound} {
-  set excess 0.0
-  foreach arrival $arrivals {
-    set excess [expr {$excess + max(0.0, $arrival - $late_bound) + max(0.0, $early_bound - $arrival)}]
-  }
-  return $excess
-}
-
-# the free sites, as the SRAM diodes' placement keeps them (macro_diodes.tcl), and the blockages
-set eco_rows [placement_rows]
-set eco_site_width [lindex $eco_rows 0 2]
-set eco_taken [taken_sites all $eco_site_width]
-set eco_blockages {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend eco_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-# the cell's sites in the list of taken sites, freed (0) or taken (1)
-proc eco_mark_sites {inst taken} {
-  global eco_taken eco_site_width
-  set box [$inst getBBox]
-  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $eco_site_width} {
-    if {$taken} {
-      dict set eco_taken "[$box yMin] $x" 1
-    } else {
-      dict unset eco_taken "[$box yMin] $x"
-    }
-  }
-}
-
-# the free place nearest to the cell's centre for a master, the cell's own sites counted free, as
-# {left bottom orient}, or {} where none is within reach
-proc eco_place {name to reach} {
-  global eco_taken eco_rows eco_blockages
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  eco_mark_sites $inst 0
-  set site [free_diode_site $eco_rows $eco_taken $eco_blockages [[ord::get_db] findMaster $to] \
-              [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-              [expr {round($reach * [$block getDbUnitsPerMicron])}]]
-  eco_mark_sites $inst 1
-  return $site
-}
-
 set moves 0
 set tried [dict create]
 while {$moves < $clock_eco_max_moves} {
@@ -281,19 +226,16 @@ while {$moves < $clock_eco_max_moves} {
   if {$spread <= $clock_eco_spread_goal} {
     break
   }
-  set late_bound [expr {$latest - $clock_eco_window}]
-  set early_bound [expr {$earliest + $clock_eco_window}]
-  set excess [eco_excess $arrivals $late_bound $early_bound]
   set late_cells [dict create]
   set early_cells [dict create]
   foreach register $registers arrival $arrivals {
     set driver [lindex $register 1]
-    if {$arrival >= $late_bound} {
+    if {$arrival >= $latest - $clock_eco_window} {
       foreach cell [eco_ancestors $parents $driver] {
         dict set late_cells $cell 1
       }
     }
-    if {$arrival <= $early_bound} {
+    if {$arrival <= $earliest + $clock_eco_window} {
       foreach cell [eco_ancestors $parents $driver] {
         dict set early_cells $cell 1
       }
@@ -312,40 +254,27 @@ while {$moves < $clock_eco_max_moves} {
       }
     }
   }
-  # the best move narrows the spread by the gain; failing that, the best keeps the spread and lowers the
-  # excess by a fifth. A move that does neither, or slews past the bound, or breaks a timing guard is
-  # not tried again until a move is made
   set best ""
-  set best_key {}
+  set best_spread [expr {$spread - $clock_eco_gain}]
   foreach candidate $candidates {
     lassign $candidate cell master to
-    if {[eco_place $cell $to $clock_eco_reach] eq {}} {
-      dict set tried $cell/$to 1
-      continue
-    }
     set slew_before [eco_local_slew $cell]
     replace_cell [get_cells $cell] $to
     set trial [eco_arrivals $registers]
     set trial_spread [expr {[tcl::mathfunc::max {*}$trial] - [tcl::mathfunc::min {*}$trial]}]
-    set trial_excess [eco_excess $trial $late_bound $early_bound]
     set slew_after [eco_local_slew $cell]
-    if {$trial_spread < $spread - $clock_eco_gain} {
-      set key [list 0 $trial_spread]
-    } elseif {$trial_spread <= $spread && $trial_excess < 0.8 * $excess} {
-      set key [list 1 $trial_excess]
-    } else {
-      set key {}
-    }
-    set usable [expr {[llength $key] > 0 && ($slew_after <= $clock_eco_slew_ps || $slew_after <= $slew_before)}]
-    if {$usable && ($best eq "" || [lindex $key 0] < [lindex $best_key 0]
-                    || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1]))} {
+    # a move that gains too little, or slews past the bound, or breaks a timing guard is not tried again;
+    # one that gains less than the best of this round may be tried in the next
+    set usable [expr {$trial_spread < $spread - $clock_eco_gain
+                      && ($slew_after <= $clock_eco_slew_ps || $slew_after <= $slew_before)}]
+    if {$usable && $trial_spread < $best_spread} {
       set setup [sta::worst_slack -max]
       set hold [sta::worst_slack -min]
       if {$setup >= $setup_guard && $hold >= $hold_guard} {
         set best $candidate
-        set best_key $key
+        set best_spread $trial_spread
       } else {
-        puts [format "clock_eco: %s %s to %s gives a spread of %.4f ns but takes setup to %.4f, hold to %.4f ns" \
+        puts [format "clock_eco: %s %s to %s narrows the spread to %.4f ns but takes setup to %.4f, hold to %.4f ns" \
                 $cell $master $to $trial_spread $setup $hold]
         set usable 0
       }
@@ -356,27 +285,18 @@ while {$moves < $clock_eco_max_moves} {
     replace_cell [get_cells $cell] $master
   }
   if {$best eq ""} {
-    puts [format "clock_eco: no move narrows the spread of %.4f ns by %.3f ns or lowers the excess, of %d tried" \
-            $spread $clock_eco_gain [llength $candidates]]
+    puts [format "clock_eco: no move narrows the spread of %.4f ns by %.3f ns, of %d tried" $spread \
+            $clock_eco_gain [llength $candidates]]
     break
   }
   lassign $best cell master to
-  lassign [eco_place $cell $to $clock_eco_reach] left bottom orient
-  set inst [$block findInst $cell]
-  eco_mark_sites $inst 0
   replace_cell [get_cells $cell] $to
-  $inst setOrient $orient
-  $inst setLocation $left $bottom
-  eco_mark_sites $inst 1
   set arrivals [eco_arrivals $registers]
   incr moves
-  # the tree has changed, so a move that failed before may serve now
-  set tried [dict create]
-  puts [format "clock_eco: move %d: %s %s to %s, spread %.4f ns (registers %.4f to %.4f ns), excess %.4f to %.4f ns,\
-                setup %.4f, hold %.4f ns" $moves $cell $master $to \
-          [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
-          [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $excess \
-          [eco_excess $arrivals $late_bound $early_bound] [sta::worst_slack -max] [sta::worst_slack -min]]
+  puts [format "clock_eco: move %d: %s %s to %s, spread %.4f ns (registers %.4f to %.4f ns), setup %.4f, hold %.4f ns" \
+          $moves $cell $master $to [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+          [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+          [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 set spread_end [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 puts [format "clock_eco: %d moves, spread at slow %.4f to %.4f ns on the extraction" $moves $spread_start $spread_end]
