@@ -354,9 +354,9 @@ Inside the block, every SRAM input and every gate that an SRAM output drives has
 beside it (specification, Floorplan), since the SRAMs' own abstracts do not give the whole antenna
 of a net across their edge. ``make signoff`` runs the kit's antenna deck on the block's GDS, the
 SRAMs' layout included, with a diode or driver protecting a gate only from the layer that joins it
-(``routed-antenna``). On run AD's finished layout that deck flags no SRAM pin and no gate that an
-SRAM drives, and one standard-cell gate inside the block at 202.5 against 200; sign-off's antenna
-group passes (run AD's record run, 2f9186d).
+(``routed-antenna``). On run AE's finished layout, as on run AD's, that deck flags no SRAM pin and
+no gate that an SRAM drives, and one standard-cell gate inside the block at 202.5 against 200;
+sign-off's antenna group passes (run AE's record run, 337549f).
 
 
 Keep-out

@@ -705,6 +705,27 @@ tree with placement parasitics, and H has global-route parasitics.
      - 0 router violations after the routing clean-up (20 to 68 after each routed repair's route)
      - 1,488,661 (sign-off)
      - closure_AD
+   * - AE
+     - 337549f, copy of run AD's build folder to its closing ECO; clock tree ECO and routing clean-up
+     - routing clean-up, extracted; GDS, routed checks, sign-off record run
+     - 0.003 (sign-off: 0.003492)
+     - not reported
+     - 0.092 (fast; sign-off 0.09221)
+     - none
+     - 0 router violations after the routing clean-up (20 after the clock tree ECO's route)
+     - 1,488,666 (sign-off)
+     - closure_AE
+   * - AF
+     - e9f5ee4 (second version of the clock tree ECO), copy of run AD's build folder to its closing
+       ECO; clean-ups at 4a0343d, ddbb0e4, dee5847 and 27f70bc
+     - routing clean-up, extracted; taken back (3eaf65e)
+     - 0.049 (clock tree ECO's extraction)
+     - not reported
+     - -0.137 (fast), behind a tree net routed over 1,760.5 um
+     - none
+     - 0 router violations after the first clean-up
+     - not recorded
+     - closure_AE
 
 Run F (detailed placement, scan enable buffered) read -0.342 ns, TNS -3.75 ns, hold 0.096 ns and a
 design area of 2,014,378 um2 (1,313,595 um2 of cells) (commit 53b380e).

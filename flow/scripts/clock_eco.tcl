@@ -13,8 +13,8 @@ source flow/scripts/macro_diodes.tcl
 #    on the extraction and kept only if the spread narrows by the gain, no tree pin that it loads or
 #    drives slews past the bound, and setup at slow and hold at fast keep their guards.
 # Setup and hold are repaired after the moves only where they read worse than on the stage's input.
-# The changed nets are routed again on the clock routing stage's layers, and the routing clean-up after
-# this stage routes again whatever violations the route leaves.
+# The changed nets are routed again, and the routing clean-up after this stage routes again whatever
+# violations the route leaves.
 set input_stage 5_8_closing_eco
 set stage 5_9_clock_eco
 
@@ -315,6 +315,8 @@ puts "clock_eco: [add_macro_diodes clock_eco all [list legalize_changed $before]
 report_worst_slack -max
 report_worst_slack -min
 
-# the changed tree nets on the clock routing stage's layers, which the routing clean-up keeps too
+# the clock routing stage's layers named for the changed tree nets. They are set after the incremental
+# global route has started (open_late_repair), and on run AF clean-ups that named other layers at
+# that point laid a detoured tree net the same way to 0.1 um, so they may not take effect
 set_routing_layers -signal $min_routing_layer-$route_top_layer -clock Metal5-TopMetal1
 route_changed $stage clock_eco $before [dict create]

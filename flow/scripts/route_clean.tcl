@@ -8,9 +8,11 @@ source flow/eco_settings.tcl
 # The routing clean-up after the clock tree ECO. The routed repairs route their changed nets for at most
 # eight iterations (finish_settings.tcl), and such a route can end with violations that its last
 # iterations no longer reduce. Here every signal net that the clock tree ECO's last route names in a
-# violation loses its wires, takes a new global route, and is routed again with a longer schedule.
-# The clock tree nets keep the layers of the clock routing stage (clock_route.tcl) and the clock tree
-# ECO (clock_eco.tcl), which routed them last
+# violation loses its wires and is routed again with a longer schedule. The layers named for tree
+# nets are the clock routing stage's (clock_route.tcl); they are set after the incremental global
+# route has started, and on run AF clean-ups that named other layers there, or took a pin of each
+# net off and put it back, laid a detoured tree net the same way to 0.1 um, so neither the layers
+# nor a new global route of the nets may take effect
 set clean_route_end_iteration 20
 set clean_clock_layers Metal5-TopMetal1
 set input_stage 5_9_clock_eco
