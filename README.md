@@ -198,7 +198,7 @@ RTL with run N's scripts), setup after the tree went from -0.60 ns (TNS -18.73 n
   because no register has a field above bit 7 and a zero-wait-state slave treats SEQ like NONSEQ;
   they are listed with that reason for the structure check.
 - CI met the aim of 20 minutes at e486634 (1,115 s, three cores), at 2716c53 (1,032 s, three cores)
-  and at 6dddb04 (738 s, six cores), and missed it in two trials before (1,284 s at a05cf7e, 1,279 s
+  at 6dddb04 (738 s, six cores) and at f7c6e23 (710 s, six cores), and missed it in two trials before (1,284 s at a05cf7e, 1,279 s
   at a597a41).
 - The Liberty models carry no derate; the top level applies its own (`doc/integration.rst`).
 - The block is 2.9 times the cell estimate, 2.7 in logic cells (`runs/synthesis_size.rst`; run AA's
@@ -217,9 +217,7 @@ It runs the model's tests, checks the generated cases and tables, the unit bench
 comparison and the saturation check among them), the four-state reset check, the clock gating rule,
 `signoff` on the lock, design and bench, mutants and coverage, the flow through chain stitching
 with the floorplan and scan checks, and `signoff --early` on the stitched database. The checks run
-side by side, each with its log in `build/checks/`. A trial of `.ci/run` on a clean clone of 6dddb04
-with an empty HOME, pinned to six cores, passed all twelve checks in 738 s; the mutants are most of
-it. The commits after 6dddb04 change documents and the flow's stages after the scan stitch, which CI does not run (`make clock-eco` is new, and the routing clean-up reads its report), and `.ci/run` was not tried again on them.
+side by side, each with its log in `build/checks/`. A trial of `.ci/run` on a clean clone of f7c6e23 with an empty HOME, pinned to six cores, passed all twelve checks in 710 s; the mutants are most of it. The commit after f7c6e23 changes this README only.
 
 Other targets: `make place` (through detailed placement with reports, picture and checks),
 `make cts`, `make global-route`, `make route` (the router's first pass), `make eco` (timing,
