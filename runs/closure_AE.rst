@@ -169,8 +169,36 @@ column, over 1,760.5 µm against run AD's 472.6 µm. On its extraction that tree
 0.320 ns, and hold at fast read -0.137 ns on the survivor margins' read registers behind it. Four
 clean-ups that routed the net again, with a detour check (4a0343d), with Metal4 open to tree nets
 (ddbb0e4), with a pin of each net taken off and put back (dee5847) and with the layers set before
-the incremental route (27f70bc), each laid it at the same 1,760.5 µm. That version was taken back
-(3eaf65e), and run AE's layout is the finished one.
+the incremental route (27f70bc), each laid it at the same 1,760.5 µm in its first two rounds and
+was stopped in its third; the first clean-up, of e9f5ee4 itself, had no detour check and ended
+with no router violation. That version was taken back
+(3eaf65e), and run AE's layout is the finished one. What is left untried: keeping a resized tree
+cell's wires, or routing the resized tree nets before the signal nets around them.
+
+The tool's lines. Run AF's clock tree ECO, its mode reports at fast and the worst hold path's
+capture side (``5_9_clock_eco_func_fast_hold.rpt``)::
+
+    clock_eco: 18 moves, spread at slow 0.4151 to 0.3380 ns on the extraction
+    clock_eco: 38 nets to route again
+    func fast: setup 2.291 ns, hold -0.137 ns
+     4    0.32    0.03    0.06    1.05 ^ clkbuf_2_1_0_traceback_clk/X (sg13g2_buf_8)
+     5    0.11    0.04    0.40    1.45 ^ clkbuf_4_6__f_traceback_clk/X (sg13g2_buf_16)
+                                 -0.14   slack (VIOLATED)
+
+The clock report's script, with its report written to a scratch folder and its closing error left
+out, at slow on the clock tree ECO's extraction (scratch, one thread)::
+
+    core_clk    registers    6974     2.825     2.910     3.312     0.488
+    core_clk        11609       2648         646.3       210  clkbuf_4_7__f_traceback_clk/A
+
+The clean-up of dee5847 (each of the four read alike)::
+
+    route_clean: tree net clknet_2_1_0_traceback_clk routed over 1760.5 um, pins' box 456.0 um
+    route_clean: round 1, 40 router violations, 9 signal nets in them, 1 detoured tree nets
+    route_clean: tree net clknet_2_1_0_traceback_clk routed over 1760.5 um, pins' box 456.0 um
+    route_clean: round 2, 0 router violations, 0 signal nets in them, 1 detoured tree nets
+
+Not checked on run AF: the GDS, the routed checks and sign-off, since its layout was not kept.
 
 Sign-off
 --------
