@@ -217,7 +217,7 @@ It runs the model's tests, checks the generated cases and tables, the unit bench
 comparison and the saturation check among them), the four-state reset check, the clock gating rule,
 `signoff` on the lock, design and bench, mutants and coverage, the flow through chain stitching
 with the floorplan and scan checks, and `signoff --early` on the stitched database. The checks run
-side by side, each with its log in `build/checks/`. A trial of `.ci/run` on a clean clone of f7c6e23 with an empty HOME, pinned to six cores, passed all twelve checks in 710 s; the mutants are most of it. The commit after f7c6e23 changes this README only.
+side by side, each with its log in `build/checks/`. A trial of `.ci/run` on a clean clone of f7c6e23 with an empty HOME, pinned to six cores, passed all twelve checks in 710 s; the mutants are most of it. The commits after f7c6e23 change documents only.
 
 Other targets: `make place` (through detailed placement with reports, picture and checks),
 `make cts`, `make global-route`, `make route` (the router's first pass), `make eco` (timing,
